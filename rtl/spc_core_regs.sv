@@ -277,9 +277,16 @@ module spc_core_regs (
   assign access_pending = access_request_sync ^ access_acknowledge;
   assign access_start = ~core_settling & access_pending & (access_state == ACCESS_IDLE);
 
+  // Lane merge by comparison, not by a variable part-select, which Yosys
+  // writes back as a negative-index select that Verilator reads as zero
   always_comb begin
-    merged_row = spectrum_rdata;
-    merged_row[32*access_lane+:32] = access_wdata_q;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (access_lane == 2'(lane)) begin
+        merged_row[32*lane+:32] = access_wdata_q;
+      end else begin
+        merged_row[32*lane+:32] = spectrum_rdata[32*lane+:32];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

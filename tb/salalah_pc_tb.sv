@@ -701,6 +701,22 @@ module salalah_pc_tb;
     expect_read(HOPS, 32'h8, "after halfword write");
     register_write(13'h024, 32'hFFFF_FFFF, "unmapped");
 
+    // every bit of the copied registers both ways, then the defaults again;
+    // all patterns are in range, so no copy is rejected
+    register_write(HOPS, 32'h5, "bit pattern");
+    register_write(HOPS, 32'h2, "bit pattern");
+    register_write(PULSE, 32'h55, "bit pattern");
+    register_write(PULSE, 32'h2A, "bit pattern");
+    register_write(SHIFT, 32'h2A15, "bit pattern");
+    register_write(SHIFT, 32'h152A, "bit pattern");
+    register_write(HOPS, 32'h8, "defaults");
+    register_write(PULSE, 32'h81, "defaults");
+    register_write(SHIFT, 32'h0, "defaults");
+    poll_status(COPY_BUSY, 0, 2000, status);
+    read_status(status);
+    if (status[CONFIG_ERROR])
+      error($sformatf("bit patterns: CONFIG_ERROR set by in-range copies (STATUS %h)", status));
+
     // spectra, pipelined
     load_start = ahb.cycle;
     first = -1;
@@ -981,6 +997,13 @@ module salalah_pc_tb;
     packets.report_missing();
   endtask
 
+  // Block time allowed: 1,800 cycles from 32 entries up, 50 more per entry
+  // below that, at most 2,600
+  function automatic int allowed_block_cycles(int entries);
+    int allowed = 1800 + 50 * ((entries < 32) ? 32 - entries : 0);
+    return (allowed > 2600) ? 2600 : allowed;
+  endfunction
+
   task automatic finish_run(string reason);
     int total = errors + ahb.errors + packets.errors;
     real block_time;
@@ -993,6 +1016,11 @@ module salalah_pc_tb;
         total++;
       end else begin
         $display("FIGURE block_cycles %0d", longint'(block_time));
+        if (block_time > real'(allowed_block_cycles(RF_ENTRIES))) begin
+          $display("ERROR block_cycles %0d above the %0d allowed at %0d register-file entries",
+                   longint'(block_time), allowed_block_cycles(RF_ENTRIES), RF_ENTRIES);
+          total++;
+        end
       end
       $display("FIGURE rf_entries %0d", RF_ENTRIES);
     end
