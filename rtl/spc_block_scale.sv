@@ -31,15 +31,15 @@ module spc_block_scale
   logic [7:0][15:0] magnitude;
   logic [15:0] magnitude_or;
 
-  always_comb begin
-    magnitude_or = '0;
-    for (int component = 0; component < 8; component++) begin
-      logic signed [15:0] value;
-      value = write_data[component / 2][16 * (component % 2) +: 16];
-      magnitude[component] = write_valid[component / 2] ? (value[15] ? 16'd0 - value : value) : 16'd0;
-      magnitude_or = magnitude_or | magnitude[component];
-    end
+  for (genvar component = 0; component < 8; component++) begin : g_magnitude
+    logic [15:0] value;
+
+    assign value = write_data[component / 2][16 * (component % 2) +: 16];
+    assign magnitude[component] = write_valid[component / 2] ? (value[15] ? 16'd0 - value : value) : 16'd0;
   end
+
+  assign magnitude_or = magnitude[0] | magnitude[1] | magnitude[2] | magnitude[3]
+                      | magnitude[4] | magnitude[5] | magnitude[6] | magnitude[7];
 
   // Stage 1: OR accumulator and the larger component of each point
   logic [15:0] accumulated_or;
@@ -123,12 +123,14 @@ module spc_block_scale
   end
 
   // Stage 3: pass maximum
+  // Three compares side by side rather than two in a row
   logic [15:0] accumulated_maximum;
-  logic [15:0] pair_larger;
   logic [15:0] maximum_next;
+  logic keep_accumulated;
 
-  assign pair_larger = (pair_maximum[0] > pair_maximum[1]) ? pair_maximum[0] : pair_maximum[1];
-  assign maximum_next = (accumulated_maximum > pair_larger) ? accumulated_maximum : pair_larger;
+  assign keep_accumulated = (accumulated_maximum >= pair_maximum[0]) & (accumulated_maximum >= pair_maximum[1]);
+  assign maximum_next = keep_accumulated ? accumulated_maximum
+                      : (pair_maximum[0] > pair_maximum[1]) ? pair_maximum[0] : pair_maximum[1];
 
   always_ff @(posedge clk) begin
     if (reset | flush | last_2) begin

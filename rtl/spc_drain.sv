@@ -1,13 +1,15 @@
-// Drain of a finished block. After I0 position p sits in working SRAM
-// p[8] ^ p[0], half p[7], word p[6:0], so an even position and its odd
-// neighbour always lie in different SRAMs: we read them together, one word
-// from each SRAM, into an eight-entry queue at the top of the register file
-// (ports W4, W5, R4, R5). The queue hands out positions k and k + 1 a beat from
-// the first sent position, which may be odd. The read position is exported so
-// that the next block's first stage never overwrites a word not yet read.
+// Drain of a finished block. After I0, position p sits in working SRAM
+// p[8] ^ p[0], half p[7], word p[6:0], so we read each even position and its
+// odd neighbour together, one word from each SRAM, into a queue at the top of
+// the register file (ports W4, W5, R4, R5). The queue hands out positions k and
+// k + 1 a beat from the first sent position, which may be odd, and the read
+// position goes to the sequencer so that the next first stage waits for it.
 module spc_drain
   import spc_pkg::*;
-(
+#(
+  parameter int QUEUE_ENTRIES = 8,
+  localparam int QUEUE_ADDRESS_WIDTH = $clog2(QUEUE_ENTRIES)
+) (
   input  logic clk,
   input  logic reset,
 
@@ -28,10 +30,10 @@ module spc_drain
 
   // Queue in the register file
   output logic [1:0] rf_write_enable,
-  output logic [1:0][2:0] rf_write_address,
+  output logic [1:0][QUEUE_ADDRESS_WIDTH-1:0] rf_write_address,
   output logic [1:0][35:0] rf_write_data,
   output logic [1:0] rf_read_enable,
-  output logic [1:0][2:0] rf_read_address,
+  output logic [1:0][QUEUE_ADDRESS_WIDTH-1:0] rf_read_address,
   input  logic [1:0][35:0] rf_read_data,
 
   // Read progress for the first stage
@@ -51,6 +53,13 @@ module spc_drain
   output logic [63:0] drain_data,
   output logic drain_last
 );
+
+  // Two places on in the queue
+  function automatic logic [QUEUE_ADDRESS_WIDTH-1:0] advance(input logic [QUEUE_ADDRESS_WIDTH-1:0] slot);
+    logic [QUEUE_ADDRESS_WIDTH:0] next;
+    next = {1'b0, slot} + (QUEUE_ADDRESS_WIDTH + 1)'(2);
+    advance = QUEUE_ADDRESS_WIDTH'((next >= (QUEUE_ADDRESS_WIDTH + 1)'(QUEUE_ENTRIES)) ? next - (QUEUE_ADDRESS_WIDTH + 1)'(QUEUE_ENTRIES) : next);
+  endfunction
 
   // Block parameters
   logic odd_count;
@@ -79,7 +88,7 @@ module spc_drain
       drain_start <= 1'b0;
       started <= 1'b0;
     end else begin
-      drain_start <= maximum_done & busy;
+      drain_start <= maximum_done;
       if (load) begin
         started <= 1'b0;
       end else if (drain_start) begin
@@ -96,7 +105,7 @@ module spc_drain
   logic signed [4:0] available;
 
   assign reading = busy & (read_position <= {1'b0, last_position});
-  assign read_next = reading & ((queued <= 5'sd6) | beat_load);
+  assign read_next = reading & ((queued <= 5'(QUEUE_ENTRIES - 2)) | beat_load);
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -119,7 +128,7 @@ module spc_drain
   logic [1:0] read_swap;
   logic [63:0] even_word;
   logic [63:0] odd_word;
-  logic [2:0] land_slot;
+  logic [1:0][QUEUE_ADDRESS_WIDTH-1:0] land_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -151,14 +160,15 @@ module spc_drain
   end
 
   assign rf_write_enable = {2{landing}};
-  assign rf_write_address[0] = land_slot;
-  assign rf_write_address[1] = land_slot + 3'd1;
+  assign rf_write_address = land_slot;
 
   always_ff @(posedge clk) begin
     if (load) begin
-      land_slot <= '0;
+      land_slot[0] <= '0;
+      land_slot[1] <= QUEUE_ADDRESS_WIDTH'(1);
     end else if (landing) begin
-      land_slot <= land_slot + 3'd2;
+      land_slot[0] <= advance(land_slot[0]);
+      land_slot[1] <= advance(land_slot[1]);
     end
   end
 
@@ -185,13 +195,13 @@ module spc_drain
 
   always_ff @(posedge clk) begin
     if (load) begin
-      rf_read_address[0] <= {2'd0, first[0]};
-      rf_read_address[1] <= {2'd0, first[0]} + 3'd1;
+      rf_read_address[0] <= QUEUE_ADDRESS_WIDTH'(first[0]);
+      rf_read_address[1] <= QUEUE_ADDRESS_WIDTH'(first[0]) + QUEUE_ADDRESS_WIDTH'(1);
       beat <= '0;
       beats_left <= 1'b1;
     end else if (beat_load) begin
-      rf_read_address[0] <= rf_read_address[0] + 3'd2;
-      rf_read_address[1] <= rf_read_address[1] + 3'd2;
+      rf_read_address[0] <= advance(rf_read_address[0]);
+      rf_read_address[1] <= advance(rf_read_address[1]);
       beat <= beat + 9'd1;
       beats_left <= ~final_beat;
     end

@@ -9,7 +9,10 @@ module spc_engine
   import spc_pkg::*;
 #(
   parameter int ENTRIES = RF_ENTRIES,
-  localparam int ADDRESS_WIDTH = $clog2(ENTRIES)
+  localparam int ADDRESS_WIDTH = $clog2(ENTRIES),
+  localparam int ROW_WIDTH = $clog2(ENTRIES / 4),
+  localparam int QUEUE_ENTRIES = 8 + ENTRIES % 4,
+  localparam int QUEUE_ADDRESS_WIDTH = $clog2(QUEUE_ENTRIES)
 ) (
   input  logic clk,
   input  logic reset,
@@ -75,7 +78,7 @@ module spc_engine
   logic [6:0] control_read_address;
   logic land;
   logic land_from_banks;
-  logic [3:0][ADDRESS_WIDTH-1:0] land_address;
+  logic [ROW_WIDTH-1:0] land_row;
   logic [3:0][ADDRESS_WIDTH-1:0] rf_read_address;
   logic mode_inverse;
   logic mode_radix2;
@@ -94,7 +97,8 @@ module spc_engine
   logic final_6;
 
   spc_engine_control #(
-    .ENTRIES(ENTRIES)
+    .ENTRIES(ENTRIES),
+    .QUEUE_ENTRIES(QUEUE_ENTRIES)
   ) u_control (
     .clk(clk),
     .reset(reset),
@@ -133,7 +137,7 @@ module spc_engine
     .sram_read_address(control_read_address),
     .land(land),
     .land_from_banks(land_from_banks),
-    .land_address(land_address),
+    .land_row(land_row),
     .rf_read_address(rf_read_address),
     .mode_inverse(mode_inverse),
     .mode_radix2(mode_radix2),
@@ -186,30 +190,29 @@ module spc_engine
   assign land_word = land_from_banks ? fs_data : {read_word[1], read_word[0]};
   assign shift = land_from_banks ? 4'd0 : headroom;
 
-  always_comb begin
-    for (int point = 0; point < 4; point++) begin
-      land_data[point][17:0] = {land_word[32 * point +: 16], 2'b00} << shift;
-      land_data[point][35:18] = {land_word[32 * point + 16 +: 16], 2'b00} << shift;
-    end
+  for (genvar point = 0; point < 4; point++) begin : g_prescale
+    assign land_data[point][17:0] = {land_word[32 * point +: 16], 2'b00} << shift;
+    assign land_data[point][35:18] = {land_word[32 * point + 16 +: 16], 2'b00} << shift;
   end
 
   // Register file
   logic [3:0][35:0] operand;
   logic [1:0] queue_write_enable;
-  logic [1:0][2:0] queue_write_address;
+  logic [1:0][QUEUE_ADDRESS_WIDTH-1:0] queue_write_address;
   logic [1:0][35:0] queue_write_data;
   logic [1:0] queue_read_enable;
-  logic [1:0][2:0] queue_read_address;
+  logic [1:0][QUEUE_ADDRESS_WIDTH-1:0] queue_read_address;
   logic [1:0][35:0] queue_read_data;
 
   spc_regfile #(
-    .ENTRIES(ENTRIES)
+    .ENTRIES(ENTRIES),
+    .QUEUE_ENTRIES(QUEUE_ENTRIES)
   ) u_regfile (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .write_enable({4{land}}),
-    .write_address(land_address),
+    .write_enable(land),
+    .write_row(land_row),
     .write_data(land_data),
     .read_enable({4{stage_valid[0]}}),
     .read_address(rf_read_address),
@@ -250,11 +253,9 @@ module spc_engine
   logic signed [3:0][19:0] leg_real;
   logic signed [3:0][19:0] leg_imag;
 
-  always_comb begin
-    for (int leg = 0; leg < 4; leg++) begin
-      leg_real[leg] = mode_inverse ? 20'(signed'(operand[leg][17:0])) : butterfly_real[leg];
-      leg_imag[leg] = mode_inverse ? 20'(signed'(operand[leg][35:18])) : butterfly_imag[leg];
-    end
+  for (genvar leg = 0; leg < 4; leg++) begin : g_leg
+    assign leg_real[leg] = mode_inverse ? 20'(signed'(operand[leg][17:0])) : butterfly_real[leg];
+    assign leg_imag[leg] = mode_inverse ? 20'(signed'(operand[leg][35:18])) : butterfly_imag[leg];
   end
 
   // Leg 0, unit twiddle
@@ -280,8 +281,18 @@ module spc_engine
   logic [3:1] sign_total;
   logic [3:1] difference_uses_plus;
 
+  // The odd-leg flag is a constant of its own because Icarus rejects an
+  // expression of the genvar in a port list
   for (genvar leg = 1; leg < 4; leg++) begin : g_twiddle
+    localparam logic ODD = leg % 2 == 1;
     logic [8:0] index;
+    logic [15:0] leg_cosine;
+    logic [14:0] leg_sine;
+    logic [15:0] leg_magnitude_c;
+    logic leg_sign_c;
+    logic leg_sign_difference;
+    logic leg_sign_total;
+    logic leg_difference_uses_plus;
 
     assign index = 9'(twiddle_base) * 9'(leg);
 
@@ -289,15 +300,23 @@ module spc_engine
       .clk(clk),
       .index(index),
       .conjugate(mode_inverse),
-      .negate(negate_live & (leg % 2 == 1)),
-      .cosine(cosine[leg]),
-      .sine(sine[leg]),
-      .magnitude_c(magnitude_c[leg]),
-      .sign_c(sign_c[leg]),
-      .sign_difference(sign_difference[leg]),
-      .sign_total(sign_total[leg]),
-      .difference_uses_plus(difference_uses_plus[leg])
+      .negate(negate_live & ODD),
+      .cosine(leg_cosine),
+      .sine(leg_sine),
+      .magnitude_c(leg_magnitude_c),
+      .sign_c(leg_sign_c),
+      .sign_difference(leg_sign_difference),
+      .sign_total(leg_sign_total),
+      .difference_uses_plus(leg_difference_uses_plus)
     );
+
+    assign cosine[leg] = leg_cosine;
+    assign sine[leg] = leg_sine;
+    assign magnitude_c[leg] = leg_magnitude_c;
+    assign sign_c[leg] = leg_sign_c;
+    assign sign_difference[leg] = leg_sign_difference;
+    assign sign_total[leg] = leg_sign_total;
+    assign difference_uses_plus[leg] = leg_difference_uses_plus;
   end
 
   // Spectrum rows, registered at the multipliers. Three points a cycle walk
@@ -453,7 +472,9 @@ module spc_engine
   );
 
   // Drain
-  spc_drain u_drain (
+  spc_drain #(
+    .QUEUE_ENTRIES(QUEUE_ENTRIES)
+  ) u_drain (
     .clk(clk),
     .reset(reset),
     .load(drain_load),

@@ -1,18 +1,19 @@
-// Sequencer of the transform engine. A block runs through eleven passes; in
-// each, reads bring four points a cycle into a ring of register-file entries
-// and issues take a butterfly (or three spectrum points) a cycle out of it, in
-// the order that the working-SRAM layout fixes. A pass ends when its last
-// issue has left the multiplier; the next pass starts reading then, so that its
-// first word is read after the last write and its pre-scale sees the new
-// headroom. F0 reads the banks through the first-stage port, may be aborted by
-// a bank write, and holds each butterfly back until the drain has read every
-// word that the butterfly will overwrite.
+// Sequencer of the transform engine. In each of a block's eleven passes, reads
+// bring four points a cycle into a ring of register-file entries and issues
+// take a butterfly, or three spectrum points, a cycle out of it, in the order
+// that the working-SRAM layout fixes. The next pass starts reading once the
+// last issue has left the multiplier, so that it reads after the last write and
+// pre-scales with the new headroom. F0 reads the banks instead, may be aborted
+// by a bank write, and holds each butterfly back until the drain has read the
+// words that it will overwrite.
 module spc_engine_control
   import spc_pkg::*;
 #(
   parameter int ENTRIES = RF_ENTRIES,
-  parameter int DRAIN_ENTRIES = 8,
-  localparam int ADDRESS_WIDTH = $clog2(ENTRIES)
+  parameter int QUEUE_ENTRIES = 8 + ENTRIES % 4,
+  localparam int ADDRESS_WIDTH = $clog2(ENTRIES),
+  localparam int ROWS = ENTRIES / 4,
+  localparam int ROW_WIDTH = $clog2(ROWS)
 ) (
   input  logic clk,
   input  logic reset,
@@ -59,7 +60,7 @@ module spc_engine_control
   output logic [6:0] sram_read_address,
   output logic land,
   output logic land_from_banks,
-  output logic [3:0][ADDRESS_WIDTH-1:0] land_address,
+  output logic [ROW_WIDTH-1:0] land_row,
 
   // Issue
   output logic [3:0][ADDRESS_WIDTH-1:0] rf_read_address,
@@ -92,7 +93,8 @@ module spc_engine_control
   localparam logic [3:0] PASS_I4 = 4'd6;
   localparam logic [3:0] PASS_I3 = 4'd7;
   localparam logic [3:0] PASS_I0 = 4'd10;
-  localparam int FIRST_RING = ENTRIES - DRAIN_ENTRIES;
+  localparam int RING = 4 * ROWS;
+  localparam int FIRST_RING = ENTRIES - QUEUE_ENTRIES;
 
   // Block state
   logic boundary;
@@ -102,6 +104,7 @@ module spc_engine_control
   logic waiting_maximum;
   logic [3:0] pass;
   logic accept;
+  logic filter;
 
   assign accept = blk_valid & blk_ready;
   assign block_start = accept;
@@ -114,13 +117,6 @@ module spc_engine_control
       drain_first <= blk_first;
       drain_count <= blk_count;
       drain_info <= blk_info;
-    end
-  end
-
-  logic filter;
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
       filter <= blk_filter;
     end
   end
@@ -153,10 +149,11 @@ module spc_engine_control
 
   assign mode_spectrum = class_spectrum;
 
-  // Ring of entries: the drain keeps the top entries while F0 runs
+  // Ring of entries in rows of four: the drain keeps the top entries while F0
+  // runs
   logic [ADDRESS_WIDTH:0] ring_size;
 
-  assign ring_size = class_first ? (ADDRESS_WIDTH + 1)'(FIRST_RING) : (ADDRESS_WIDTH + 1)'(ENTRIES);
+  assign ring_size = class_first ? (ADDRESS_WIDTH + 1)'(FIRST_RING) : (ADDRESS_WIDTH + 1)'(RING);
 
   function automatic logic [ADDRESS_WIDTH-1:0] ring_add(input logic [ADDRESS_WIDTH-1:0] base,
                                                         input logic [4:0] offset,
@@ -192,7 +189,6 @@ module spc_engine_control
   // Issue readiness
   logic [5:0] group_points;
   logic group_end;
-  logic first_safe;
   logic issue_now;
 
   always_comb begin
@@ -224,31 +220,39 @@ module spc_engine_control
     end else if (class_f4 | class_i3) begin
       group_ready = (available >= 6'd8) | (arrival & (available >= 6'd4));
     end else if (class_spectrum) begin
-      group_ready = arrival | (available >= (spectrum_last ? 6'd2 : 6'd3));
+      group_ready = arrival | (spectrum_last ? (available >= 6'd2) : (available >= 6'd3));
     end else begin
       group_ready = arrival | (available >= 6'd4);
     end
   end
 
   // A first-stage butterfly n writes word n of both SRAMs, where the drain
-  // still wants positions n, n + 128, n + 256 and n + 384 that it has not read
-  logic [3:0] undrained;
+  // still wants positions n, n + 128, n + 256 and n + 384 that it has not
+  // read. The test is registered for the count after this cycle's issue; the
+  // drain only moves forward, so a one-cycle-old position is safe.
+  logic [3:0] undrained_now;
+  logic [3:0] undrained_next;
+  logic first_safe;
 
   always_comb begin
     for (int quarter = 0; quarter < 4; quarter++) begin
       logic [8:0] position;
+      logic [8:0] position_next;
       position = {2'(quarter), issue_count[6:0]};
-      undrained[quarter] = ({1'b0, position} >= drain_read_position) & (position <= drain_last_position);
+      position_next = {2'(quarter), issue_count[6:0] + 7'd1};
+      undrained_now[quarter] = ({1'b0, position} >= drain_read_position) & (position <= drain_last_position);
+      undrained_next[quarter] = ({1'b0, position_next} >= drain_read_position) & (position_next <= drain_last_position);
     end
   end
 
-  assign first_safe = ~drain_reading | ~(|undrained);
+  always_ff @(posedge clk) begin
+    first_safe <= ~drain_reading | ~(issue_now ? |undrained_next : |undrained_now);
+  end
 
   logic abort_now;
 
-  assign issue_now = active & ~aborting & ~abort_now & ~issues_done
-                     & group_ready
-                     & (~class_first | first_safe);
+  assign issue_now = active & ~aborting & ~issues_done & group_ready & (~class_first | first_safe);
+
   // Ring occupancy after this cycle, with every sum ready before the issue
   // decision so that only a selection follows it
   logic [5:0] available_landed;
@@ -266,8 +270,7 @@ module spc_engine_control
   assign free_both = free + group_points - 6'd4;
 
   // Pass end: the last issue is past the multiplier's first stage
-
-  assign boundary = active & ~aborting & issues_done & ~(|valid[4:0]) & ~(class_first & drain_busy);
+  assign boundary = active & issues_done & ~(|valid[4:0]) & ~(class_first & drain_busy);
 
   // First-stage reads and the abort rule; read_count counts granted words
   logic granted_now;
@@ -334,7 +337,6 @@ module spc_engine_control
     end
   end
 
-
   // Register-file addresses of the next issue
   logic [3:0][3:0] offset;
   logic [1:0] phase;
@@ -399,16 +401,16 @@ module spc_engine_control
     end
   end
 
-  // Landing addresses, four consecutive ring entries
+  // Landing row
+  logic last_row;
+
+  assign last_row = land_row == (class_first ? ROW_WIDTH'(FIRST_RING / 4 - 1) : ROW_WIDTH'(ROWS - 1));
+
   always_ff @(posedge clk) begin
-    if (boundary | accept) begin
-      for (int leg = 0; leg < 4; leg++) begin
-        land_address[leg] <= ADDRESS_WIDTH'(leg);
-      end
+    if (boundary | accept | (land & last_row)) begin
+      land_row <= '0;
     end else if (land) begin
-      for (int leg = 0; leg < 4; leg++) begin
-        land_address[leg] <= ring_add(land_address[leg], 5'd4, ring_size);
-      end
+      land_row <= land_row + ROW_WIDTH'(1);
     end
   end
 
@@ -460,7 +462,7 @@ module spc_engine_control
           slot_mask_next = 4'b1110;
         end
         2'd2: begin
-          slot_mask_next = {3'b110, issue_count != 8'd170};
+          slot_mask_next = {3'b110, ~spectrum_last};
           slot0_leg_next = 2'd1;
         end
         default: begin
@@ -496,7 +498,7 @@ module spc_engine_control
       read_count <= '0;
       issue_count <= '0;
       available <= '0;
-      free <= accept ? 6'(FIRST_RING) : 6'(ENTRIES);
+      free <= accept ? 6'(FIRST_RING) : 6'(RING);
       tail <= '0;
       spectrum_position <= '0;
       fetch_row <= '0;
@@ -564,7 +566,7 @@ module spc_engine_control
     if (reset) begin
       blk_ready <= 1'b0;
     end else begin
-      blk_ready <= ~active & ~waiting_maximum & ~accept & ~(boundary & class_i0) & ~(|valid);
+      blk_ready <= ~active & ~waiting_maximum & ~accept & ~(boundary & class_i0);
     end
   end
 
@@ -619,7 +621,7 @@ module spc_engine_control
     if (reset) begin
       engine_idle <= 1'b0;
     end else begin
-      engine_idle <= ~active & ~waiting_maximum & ~drain_busy & ~(|valid);
+      engine_idle <= ~active & ~waiting_maximum & ~drain_busy;
     end
   end
 

@@ -2,7 +2,7 @@
 package spc_pkg;
 
   // Register-file depth, 16 to 48 accepted
-  parameter int RF_ENTRIES = 32;
+  parameter int RF_ENTRIES = 28;
 
   // Register-file operand, 18-bit I and Q
   parameter int OPERAND_WIDTH = 18;

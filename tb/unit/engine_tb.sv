@@ -1,5 +1,4 @@
 // Unit testbench of spc_engine against the reference model's transform results
-`timescale 1ns / 1ps
 module engine_tb;
 
   parameter int ENTRIES = 32;
@@ -85,7 +84,7 @@ module engine_tb;
 
   always @(posedge clk) begin
     logic write_cycle;
-    write_cycle = (grant_gap > 0) && ((cycle % grant_gap) < 2) && !reset;
+    write_cycle = (grant_gap > 0) && ((cycle % longint'(grant_gap)) < 2) && !reset;
     fs_grant <= !write_cycle && !reset;
     return_valid <= {return_valid[0], fs_req && fs_grant};
     return_word[1] <= return_word[0];
@@ -96,7 +95,7 @@ module engine_tb;
     if (return_valid[0]) begin
       for (int quarter = 0; quarter < 4; quarter++) begin
         fs_data[32 * quarter +: 32] <= fs_zero[quarter] ? 32'd0
-            : samples[return_block[0] * POINTS + 128 * quarter + return_word[0]];
+            : samples[return_block[0] * POINTS + 128 * quarter + int'(return_word[0])];
       end
     end else begin
       fs_data <= 'x;
@@ -273,7 +272,7 @@ module engine_tb;
       4, 5, 6: begin select = p[1:0]; address = p[8:2]; end
       default: begin select = {p[8] ^ p[0], p[7]}; address = p[6:0]; end
     endcase
-    return {select[1], address, select[0]};
+    return int'({select[1], address, select[0]});
   endfunction
 
   int pass_errors = 0;
@@ -306,7 +305,7 @@ module engine_tb;
   initial begin
     string directory;
     if (!$value$plusargs("vectors=%s", directory)) begin
-      directory = "/var/cache/salalah-pc/engine/vectors";
+      directory = "build/unit/engine";
     end
     timing = $test$plusargs("timing");
     if (!$value$plusargs("stall=%d", stall_percent)) begin
@@ -335,7 +334,8 @@ module engine_tb;
     end
 
     repeat (5) @(posedge clk);
-    reset <= 1'b0;
+    @(negedge clk);
+    reset = 1'b0;
 
     fork
       begin
@@ -369,7 +369,7 @@ module engine_tb;
     if (accept_cycle.size() > 3) begin
       longint span;
       span = accept_cycle[accept_cycle.size() - 1] - accept_cycle[2];
-      $display("FIGURE block_cycles %0d entries %0d", span / (accept_cycle.size() - 3), ENTRIES);
+      $display("block cycles %0d at %0d entries", span / (longint'(accept_cycle.size()) - 3), ENTRIES);
     end
     errors += pass_errors;
     if (errors == 0) begin

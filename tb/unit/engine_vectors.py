@@ -75,7 +75,7 @@ def write(path, lines):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("/var/cache/salalah-pc/engine/vectors"))
+    parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/unit/engine"))
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
