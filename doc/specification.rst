@@ -363,25 +363,108 @@ overwritten.
 Transform engine implementation
 -------------------------------
 
-The engine's internal design is not fixed yet. Its word layout in the working
-SRAMs, the allocation of register-file entries and the schedule of its ports
-will be described here once they are designed. They must achieve the
-following:
+Each pass rewrites the block in place with a layout of its own. A pass reads a
+group of SRAM words completely before it writes any of them back, and it
+writes the results into the same words, so no word is overwritten before it is
+read. Position *p* (bits p8 to p0) is stored as follows after each pass.
 
-* Each pass reads and writes four points a cycle through the two working
-  SRAMs' 64-bit ports without a conflict, for each pass's stride (128, 32, 8, 2
-  and the radix-2 pairs). The first stage writes one point of each quarter a
-  cycle, and the drain reads two consecutive positions a cycle.
-* The register file gathers each butterfly's four points from the two-point
-  words and holds them, pre-scaled, until the butterfly takes them. With
-  ``RF_ENTRIES`` at 32 the reads must run ahead of the pass turnarounds, so that
-  the block-time budget below is met.
-* The loop from a register-file read to a readable result stays within nine
-  cycles, and the register-file read within one.
-* The first stage takes its operands from the banks through the first-stage
-  port and stalls on a bank write or on the drain as described above.
-* The stall against the drain works at the granularity of the SRAM word that
-  the layout chooses.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 15 50
+
+   * - After pass
+     - SRAM
+     - Half of the word
+     - Word address
+   * - F0
+     - p8
+     - p7
+     - p[6:0]
+   * - F1, I1
+     - p6
+     - p5
+     - {p8 p7 p4 p3 p2 p1 p0}
+   * - F2, I2
+     - p4
+     - p3
+     - {p8 p7 p6 p5 p2 p1 p0}
+   * - F3, I3
+     - p2
+     - p1
+     - {p8 to p3, p0}
+   * - F4, SP, I4
+     - p1
+     - p0
+     - p[8:2], which is also the spectrum store row
+   * - I0
+     - p8 xor p0
+     - p7
+     - p[6:0]
+
+Both SRAMs are read at the same address. For read count *c* the address is
+{c[1:0], c[6:2]} in F1 and I0, {c[6:5], c[1:0], c[4:2]} in F2 and I1,
+{c[6:3], c[1:0], c[2]} in F3 and I2, and *c* in the other passes. A radix-4
+group is four reads (16 points, four butterflies) and writes the same four
+words back. F4 and I3 work in groups of two reads, I4 and SP one read at a
+time. SP takes three points a cycle in a four-phase pattern of slots and rows,
+and its last issue carries two points. I0 writes the two halves swapped for
+odd positions, which costs no multiplexer because negating the twiddles of legs
+1 and 3 swaps y0, y1 with y2, y3. The drain then reads an even position and its
+odd neighbour from different SRAMs in one cycle.
+
+The register file is used as a ring of rows of four entries. Ports W0 to W3
+write one aligned row a cycle, port *j* always into column *j*, and R0 to R3
+read any entry. Passes F1 to I0 use all 4 x floor(``RF_ENTRIES`` / 4) entries.
+During F0 the top 8 + (``RF_ENTRIES`` mod 4) entries hold the drain queue,
+which W4, W5, R4 and R5 serve, and F1 starts only after the drain has sent its
+last beat.
+
+The pipeline registers the register-file address at stage 0 and the operands
+at stage 1. Forward passes, SP and I4 run the butterfly and then multipliers A,
+B and C (stages 2 to 5). I3 to I0 run the multipliers first and the butterfly
+last, with the twiddle lookup one cycle earlier from the sequencer's live
+counters. Stage 6 rounds and registers the SRAM write data, the write lands at
+edge 7, the next pass reads at 8 and the pre-scaled operand lands at 9, which is
+the nine-cycle loop. Each multiplier is radix-4 Booth with a carry-save tree in
+stage B and a four-row sum in stage C. The next pass starts reading when the
+last issue of the pass reaches stage 5. Its headroom comes from an OR of the
+written magnitudes, ready one cycle after the last write, and the exact maximum
+from a three-stage tree is needed only by the drain. Between passes the engine
+idles 11 cycles (radix 4), 9 (groups of eight points) or 8 (groups of four),
+about 100 cycles a block.
+
+F0 butterfly *n* waits until the drain has read every position of
+{*n*, *n* + 128, *n* + 256, *n* + 384} that the previous block sends. The check
+is registered one cycle behind, which is safe because the drain only moves
+forward, and it acts on whole SRAM words. For a long block that sends from
+position 0, F0 starts about 129 cycles into the drain. An abort flushes the
+pipeline and the maximum trackers, pulses ``blk_dropped`` for one cycle and
+waits for the outstanding first-stage reads before it takes the next block.
+
+The block time measured by the engine's own testbench (ten long blocks queued,
+two bank writes every 64 cycles, drain never stalled) depends on the register
+file's size as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RF_ENTRIES``
+     - 16
+     - 20
+     - 24
+     - 28
+     - 32
+     - 48
+   * - Cycles a block
+     - 2,499
+     - 2,250
+     - 2,062
+     - 1,875
+     - 1,689
+     - 1,688
+
+Sizes below 28 miss the 2,048-cycle full-rate bound, and sizes above 32 gain
+nothing because the ring then runs ahead of every turnaround.
 
 Spectrum store
 --------------
