@@ -1,0 +1,36 @@
+Salalah-PC runs
+===============
+
+One row a run of the implementation flow. WNS and TNS are for ``clk`` at the
+slow corner in mode ``func`` (ps), from ``scripts/report_timing.tcl`` until
+sign-off times the routed layout. Hold, DRC and routing overflow are blank
+until a stage reports them. Area is the standard-cell area after the stage
+(um\ :sup:`2`, macros excluded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - trial
+     - working tree between 8f6625e and 81ec4c7, 32 entries
+     - detailed placement, then one ``repair_timing`` pass
+     - -86.5, +2.5 after repair
+     - -2,666, 0 after repair
+     -
+     - global placement below 0.1
+     -
+     - 10,869
+     - `Trial placement at 32 register-file entries <trial_placement.rst>`_
+
+Function runs (bench, coverage, mutants) are recorded in
+`First sign-off runs of the testbench, coverage and mutants
+<first_function_runs.rst>`_.
