@@ -1311,9 +1311,10 @@ generator.
        earlier than the start of its sample time. An address below 0x2000 is an
        AHB word write. 0xF000 pulses ``rst_n`` low for ``data`` ``clk``
        cycles, 0xF001 holds ``hresetn`` low for ``data`` ``hclk`` cycles,
-       0xF002 waits until STATUS.IDLE reads 1, and 0xF003 holds ``out_ready``
-       low for ``data`` cycles from now. Otherwise ``out_ready`` follows the
-       case's own pattern.
+       0xF002 waits until STATUS.IDLE reads 1, 0xF003 holds ``out_ready``
+       low for ``data`` cycles from now, and 0xF004 waits until a header beat
+       has been transferred and then holds ``out_ready`` low for ``data``
+       cycles. Otherwise ``out_ready`` follows the case's own pattern.
    * - ``spectrum.hex``
      - 1,024 words (512 *f* + *p*), written over AHB with the core disabled
        before the first action.
@@ -1348,8 +1349,9 @@ The testbench has at most twelve runs, under 40 s together:
    * - config_midline
      - Lp and H written in mid-line.
    * - core_reset
-     - ``rst_n`` pulsed in mid-traffic, then a ``bf_start`` in the first cycle
-       after release.
+     - ``rst_n`` pulsed while a packet is in flight (held by ``out_ready`` after
+       its header), which cuts it, then a second pulse with a ``bf_start`` in
+       the first cycle after release. Output resumes with no firmware write.
    * - fabric_reset
      - ``hresetn`` in mid-traffic, then a register write and read-back in the
        first cycle after release.

@@ -10,7 +10,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from salalah import Action, CaseModel  # noqa: E402
-from salalah.chain import (CORE_RESET, CTRL, FABRIC_RESET, HOLD_READY, HOPS, IRQ_ENABLE, PULSE,  # noqa: E402
+from salalah.chain import (CORE_RESET, CTRL, FABRIC_RESET, HOLD_AFTER_HEADER, HOLD_READY, HOPS, IRQ_ENABLE, PULSE,  # noqa: E402
                            SAMPLE_CYCLES, SHIFT, SPECTRUM_BASE, SPECTRUM_WRITE_CYCLES, WAIT_IDLE)
 from salalah.ddc import downconvert  # noqa: E402
 from salalah.engine import BIN_OF_POSITION, POINTS  # noqa: E402
@@ -343,6 +343,11 @@ def case_core_reset(shift_short, shift_long, notes):
     reset = FIRST_LINE + 900
     case.line(FIRST_LINE, 900 + 40, Scene(60, STANDARD_GATES, STANDARD_AMPLITUDES))
 
+    # A first reset meets a short packet in flight: out_ready is held low once
+    # its header has gone out, and rst_n falls during the hold, which cuts it
+    case.write(FIRST_LINE + 560, HOLD_AFTER_HEADER, 4 * SAMPLE_CYCLES)
+    case.write(FIRST_LINE + 560, CORE_RESET, 2 * SAMPLE_CYCLES)
+
     # Lp changes for the next line so that no header repeats across the reset
     case.write(FIRST_LINE + 600, PULSE, 129)
 
@@ -353,7 +358,14 @@ def case_core_reset(shift_short, shift_long, notes):
     later = release + 14
     case.line(later, 1536, Scene(61, STANDARD_GATES, STANDARD_AMPLITUDES))
     case.samples(release + 1, Scene(62, (), ()).noise_only(later - release - 1))
-    case.write_files(case.build(), notes)
+    result = case.build()
+
+    # The first reset comes whenever the first header has gone out, so every
+    # packet of the line before it may be cut or missing
+    for block in result.blocks:
+        if block.line is result.lines[0]:
+            block.packet.optional = True
+    case.write_files(result, notes)
 
 
 def case_fabric_reset(shift_short, shift_long, notes):

@@ -397,7 +397,7 @@ module salalah_pc_tb;
     action_count = 0;
     while (action_count < MAX_ACTIONS && !action_words[action_count][72]) begin
       logic [15:0] address = action_words[action_count][47:32];
-      if (!(address < 16'h2000 || (address >= 16'hF000 && address <= 16'hF003))) begin
+      if (!(address < 16'h2000 || (address >= 16'hF000 && address <= 16'hF004))) begin
         $display("ERROR vectors: actions.hex entry %0d has address %h", action_count, address);
         return 0;
       end
@@ -855,6 +855,19 @@ module salalah_pc_tb;
       @(negedge clk);
   endtask
 
+  // Hold out_ready low once a header has gone out, so that the action after
+  // this one meets a packet in flight
+  task automatic packet_hold_action(int index, int cycles);
+    wait_sample(index);
+    do
+      @(posedge clk);
+    while (!(out_valid && out_first && out_ready));
+    ready_hold_request = cycles;
+    ready_hold_requested = 1;
+    while (ready_hold_requested)
+      @(negedge clk);
+  endtask
+
   // The spectrum case also reads the store once while the core runs.
   task automatic running_access_check();
     logic [31:0] status;
@@ -887,6 +900,7 @@ module salalah_pc_tb;
         end
         16'hF002: wait_idle_action(index);
         16'hF003: ready_hold_action(index, int'(data));
+        16'hF004: packet_hold_action(index, int'(data));
         default: begin
           wait_sample(index);
           if (address >= 16'h1000) begin

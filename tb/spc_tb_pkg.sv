@@ -253,10 +253,10 @@ package spc_tb_pkg;
           error("handshake", "out_data, out_first or out_last changed while out_ready was low");
       end
 
-      // gaps and cuts
+      // gaps and cuts; a packet cut by a core reset stays open until the next header
       if (in_packet && reset_window)
         cut_allowed = 1;
-      if (in_packet && !valid && !reset_window && !gap_reported) begin
+      if (in_packet && !valid && !reset_window && !cut_allowed && !gap_reported) begin
         gap_reported = 1;
         error("gap", $sformatf("out_valid low inside a packet after beat %0d of %0d (%s)",
                         received.size(), expected_beats, describe_header(received[0])));

@@ -33,6 +33,7 @@ CORE_RESET = 0xF000
 FABRIC_RESET = 0xF001
 WAIT_IDLE = 0xF002
 HOLD_READY = 0xF003
+HOLD_AFTER_HEADER = 0xF004
 
 SHORT = 0
 LONG = 1
@@ -243,6 +244,10 @@ class CaseModel:
             elif address == HOLD_READY:
                 end = begin + action.data
                 self.holds.append((begin, action.data))
+            elif address == HOLD_AFTER_HEADER:
+                # The bench waits for a header first, so the start is not known
+                # here; the case marks what it may disturb as optional.
+                end = begin
             else:
                 raise CaseError(f"unknown action address {address:#06x}")
             thread = end
