@@ -40,7 +40,7 @@ First review
        rules out 16 entries.
      - workload (*H* = 2) and hops8 (*H* = 8) fail on any dropped block.
        workload prints ``block_cycles``.
-     - open
+     - passed: workload and hops8, no dropped block, ``block_cycles`` 1,847 at 28 entries (bench at 24fac81)
    * - R2
      - serious
      - With ``out_ready`` low for 10 cycles before drain cycle 128, the next
@@ -49,7 +49,7 @@ First review
      - The first stage stalls in any cycle in which its next write would reach
        a word that the drain has not read.
      - ready_bursts
-     - open
+     - passed: ready_bursts (bench at 24fac81)
    * - R3
      - serious
      - ``rst_n`` pulses low in mid-traffic. The core's copy returns to the
@@ -58,7 +58,7 @@ First review
      - On leaving reset the core asks for the whole register set, and the
        sticky bit CORE_RESET records the reset.
      - core_reset
-     - open
+     - passed: core_reset, output resumes bit-exact with no firmware write (bench at 24fac81)
    * - R4
      - serious
      - A clock gate's enable is 0 during reset, so the flops behind it (the
@@ -71,7 +71,7 @@ First review
      - Four-state reset simulation (Icarus) with every clock gate closed at
        the start. Gate-level runs from random starts. core_reset and
        fabric_reset.
-     - open
+     - partly: core_reset and fabric_reset pass (bench at 24fac81). The four-state reset simulation and the gate-level runs have not been run yet
    * - R5
      - serious
      - A line that ends 192 samples into a hop makes the next line start at
@@ -81,7 +81,7 @@ First review
        which is dropped and counted. Nothing is written before the first
        ``bf_start``, and samples past *H* hops are dropped and counted.
      - cut
-     - open
+     - passed: cut (bench at 24fac81)
    * - R6
      - serious
      - An AHB write in the first cycle after ``hresetn`` ends is answered OKAY
@@ -90,7 +90,7 @@ First review
      - ``hresetn`` is synchronous to ``hclk`` and used directly, with an input
        budget. There is no release synchronizer on the fabric side.
      - fabric_reset
-     - open
+     - passed: fabric_reset and the power-up write in the first cycle after ``hresetn`` (bench at 24fac81)
    * - R7
      - serious
      - The register file and engine (about 34,000 cells, 5,300 um\ :sup:`2`)
@@ -101,7 +101,7 @@ First review
        file at its centre and the twiddles, control and drain east of it.
      - First placed run, with the density and congestion maps of the band.
        IR map at sign-off.
-     - open
+     - partly: the trial placement puts the logic across the band (its picture is in the run record). Congestion and IR maps not taken yet
    * - R8
      - minor
      - The plan put the halfband's non-centre taps at even distances from the
@@ -110,14 +110,14 @@ First review
      - Wording corrected. The model fixes the exact form, with one rounding
        and one saturation per channel.
      - All testbench cases, bit-exact against the model.
-     - open
+     - passed: all twelve cases bit-exact (bench at 24fac81)
    * - R9
      - minor
      - A packet cut by a core reset has no ``out_last``, so the consumer
        merges it with the next packet.
      - ``out_first`` marks every header beat.
      - core_reset
-     - open
+     - passed: core_reset cuts a packet in flight and checks the framing (bench at 24fac81)
    * - R10
      - minor
      - A copy applied in mid-line (Lp changed from 129 to 64 after the short
@@ -126,7 +126,7 @@ First review
      - Copies apply at the next line start, after a range check of H and Lp.
        The mixed copy is closed by case 6 of the second review.
      - config_midline
-     - open
+     - passed: config_midline (bench at 24fac81)
    * - R11
      - minor
      - In ``func`` the scan outputs have no output delay, and in ``shift`` the
@@ -135,7 +135,7 @@ First review
      - All ports are constrained in both modes, and any false path has a
        written reason.
      - ``signoff run --early`` in CI, both modes.
-     - open
+     - STATUS_R11
    * - R12
      - minor
      - Eight equal chains with none crossing a domain are impossible unless the
@@ -143,7 +143,7 @@ First review
      - The ``clk`` chains are of equal length and the ``hclk`` chain is no
        longer than them.
      - Scan shift simulation through every chain. CI chain check.
-     - open
+     - STATUS_R12
    * - R13
      - minor
      - The spectrum store has its 267 pins on one 84 um side. On the south
@@ -153,7 +153,7 @@ First review
        read bus registered at the multipliers.
      - CI floorplan check of macro orientation. Placed timing of the read
        path.
-     - open
+     - STATUS_R13
 
 Second review
 =============
@@ -178,7 +178,7 @@ Second review
        slots are remapped to the banks so that the four quarters of each
        block lie in different banks.
      - workload, hops8, cut
-     - open
+     - passed: all twelve cases, bit-exact against the model's correlation-form blocks (bench at 24fac81)
    * - 2
      - serious
      - A first stage that started in time but then stalled on the drain read
@@ -188,7 +188,7 @@ Second review
        write that reaches a word still to be read drops the block, counts it
        and raises OVERRUN.
      - overrun
-     - open
+     - passed in the engine's unit testbench (two aborts). No top-level case aborts an active first stage yet
    * - 3
      - serious
      - ENABLE took effect only at a ``bf_start``. With the input stopped
@@ -198,7 +198,7 @@ Second review
        at its normal end, at a ``bf_start``, or after 64 cycles without a
        beat.
      - stop, spectrum
-     - open
+     - passed: stop and spectrum (bench at 24fac81)
    * - 4
      - serious
      - At the first line after reset the halfband read history words that had
@@ -206,7 +206,7 @@ Second review
      - Samples before ``bf_start`` count as zero, so each line starts from a
        zero history.
      - history
-     - open
+     - passed: history (bench at 24fac81)
    * - 5
      - serious
      - With ``out_ready`` registered inside, there was no defined way to tell
@@ -215,7 +215,7 @@ Second review
        are both 1. The output stage holds two beats, and copies of the ready
        flop drive its selects after the edge.
      - ready_bursts, overrun
-     - open
+     - passed: ready_bursts and overrun, and the output unit testbench (bench at 24fac81)
    * - 6
      - serious
      - A fabric reset changed the configuration payload while the core was
@@ -224,4 +224,4 @@ Second review
        while no handshake is outstanding. After the reset the defaults go out
        as the next copy.
      - fabric_reset
-     - open
+     - passed: fabric_reset with a copy outstanding (bench at 24fac81) and the registers' unit testbench

@@ -861,8 +861,12 @@ inverse DFT (no division by 512), so the true result is
 The butterfly passes cannot saturate. Operand components are at most 2\ :sup:`17`
 in magnitude, so ``|y_q|`` is at most 2\ :sup:`19.5`, the product
 with a twiddle at most about 2\ :sup:`34.5`, and each component after the
-division by 2\ :sup:`20` stays below 23,200. Only SP and the output conversion
-can clip, and the butterfly outputs need no saturation logic.
+division by 2\ :sup:`20` stays below 23,200. SP cannot clip either: F4 and I4
+results stay within 8,192, so SP's operands get at least one bit of headroom,
+stay within 131,056, and give at most 131,056 x 65,536 / 2\ :sup:`18` = 32,764.
+Only the output conversion can clip in the engine's path. The RTL keeps the
+sat16 stage after every pass, as the numerics are written, but it never acts
+there.
 
 Output conversion
 -----------------
@@ -1052,33 +1056,53 @@ first synthesis and placement give the figures.
 Cells and register-file size
 ----------------------------
 
+The plan's first estimate was 49,500 cells: downconverter 3,000, overlap-save
+buffer 2,500, register file 16,000 at 32 entries, engine 18,000, drain 3,000,
+scheduler, registers and crossings 7,000. The first synthesis of the full RTL
+by the flow (run base, ``RF_ENTRIES`` = 28, cells of the mapped netlist before
+placement, macros excluded) gives 77,267 cells:
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Unit
-     - Cells, first estimate
+     - Cells
+   * - Transform engine: nine multipliers (three complex)
+     - 24,108
+   * - Transform engine: register file, 28 entries
+     - 8,321
+   * - Transform engine: butterflies (forward and inverse)
+     - 11,928
+   * - Transform engine: control, twiddles, block scaling, rounding, drain, glue
+     - 11,690
    * - Downconverter
-     - 3,000
+     - 9,215
+   * - Output stage
+     - 3,616
    * - Overlap-save buffer
-     - 2,500
-   * - Register file, 32 entries
-     - 16,000
-   * - Transform engine
-     - 18,000
-   * - Drain and blind-range fill
-     - 3,000
-   * - Scheduler, registers and crossings
-     - 7,000
+     - 3,567
+   * - Line control
+     - 902
+   * - Scheduler
+     - 821
+   * - Core-side and fabric-side registers and crossings
+     - 3,058
+   * - Top, reset synchroniser, wrappers
+     - 41
    * - Total
-     - 49,500
+     - 77,267
 
-The register file costs about 500 cells an entry, so 16 entries save about
-8,000 cells and 48 add about 8,000. ``RF_ENTRIES`` is chosen from 16 to 48.
-Only sizes whose measured block time is at most 2,048 cycles and within
-``T_allowed`` qualify, and among them we take the one whose synthesized design
-comes nearest 50,000 cells. The workload run prints the size it was built with
-(``FIGURE rf_entries``).
+The register file costs far less than planned (about 120 cells an entry, not
+500), and the datapath far more, mostly the multipliers and the delay-mapped
+adders. Every size from 16 to 48 therefore lands above 50,000 cells, and the
+nearest to 50,000 is the smallest size whose block time meets the 2,048-cycle
+full-rate bound and the allowed block time. The engine's own testbench gives
+2,062 cycles at 24 entries and 1,875 at 28 (section Transform engine
+implementation), and sizes 25 to 27 use the same ring of 24 entries, so
+``RF_ENTRIES`` is 28. The workload run prints the size it was built with
+(``FIGURE rf_entries``) and measures 1,847 cycles at the ports, against 2,000
+allowed at 28 entries.
 
 Outline
 -------
@@ -1091,8 +1115,16 @@ utilization of 54%, with macros counted, the core is::
     (7,800 + 14,694) / 0.54 = 41,656 um2
     height = sqrt(41,656 / 2) = 144.3 um,   width = 288.6 um
 
-so the core is about 290 by 145 um, twice as wide as tall. The outline is
-recomputed after the first synthesis.
+so the core is about 290 by 145 um, twice as wide as tall.
+
+After the first synthesis (run base) the floorplan script counts
+9,972 um\ :sup:`2` of cells with every flop taken as its scan flop, which
+gives::
+
+    (9,972 + 14,694) / 0.54 = 45,679 um2
+    core 302.2 x 151.1 um, die 308.88 x 154.44 um with a 2.16 um margin
+
+The die is therefore about 309 by 154 um (47,700 um\ :sup:`2`).
 
 Power and IR drop
 -----------------
@@ -1367,7 +1399,8 @@ The testbench has at most twelve runs, under 40 s together:
        packets. DROPPED_BLOCKS must equal the number of blocks that never
        arrived, with OVERRUN and ``irq`` set.
    * - saturation
-     - Inputs and spectra that saturate, with the flag checked.
+     - Full-scale inputs that clip the downconverter, and output shifts that
+       clip the output conversion, with the flag checked.
    * - history
      - The first line after reset and a line following another. The halfband
        sees zeros before ``bf_start``.
@@ -1376,5 +1409,16 @@ The testbench has at most twelve runs, under 40 s together:
 of consecutive packets of one long batch (the eight long blocks that became
 ready together), over all batches of the workload run.
 
-The cases are defined here but none has been run yet. Their results are
-recorded in the Salalah-PC design review, column Status.
+At commit 24fac81 all twelve runs pass under ``signoff`` (lock, design and
+bench), and at commit 0666324 the runs cover over 90% of the RTL's lines and
+branches and catch 27 of 30 mutants over all modules and the control-logic
+draw. The results of each review item are in the Salalah-PC design review,
+column Status, and the runs in ``runs/``. Not run yet: gate-level simulation,
+the four-state reset simulation and the scan shift simulation.
+
+The transform passes and the spectrum multiply cannot overflow 16 bits (every
+radix-4 result stays within 23,170 and every spectrum product within 32,764,
+because F4's results leave SP at least one bit of headroom), so their
+saturation never acts and the block's saturation flag comes from the output
+conversion alone. The saturation case therefore drives the flag through the
+output shift and clips the downconverter with full-scale input.
