@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/salalah_pc.toml
 
 include flow/flow.mk
 
-.PHONY: help test model-test cases cases-check docs-check bench mutants cells
+.PHONY: help test model-test cases cases-check docs-check bench mutants cells reset-check
 
 help:
 	@echo "make test        what CI runs: model, cases, bench and mutants, flow to global placement, early sign-off, floorplan check"
@@ -14,6 +14,7 @@ help:
 	@echo "make mutants     signoff coverage and mutants"
 	@echo "make place       flow through global placement (synth, floorplan, place)"
 	@echo "make cells       cells by unit at the package's RF_ENTRIES (RF=N to change)"
+	@echo "make reset-check four-state reset simulation in Icarus"
 
 # Model and cases
 model-test:
@@ -38,5 +39,9 @@ mutants:
 cells:
 	scripts/count_cells.sh $(RF)
 
+# Four-state reset simulation (Icarus), every clock gate closed at the start
+reset-check:
+	scripts/reset_x_check.sh
+
 # CI
-test: model-test cases-check docs-check bench mutants place early check-floorplan
+test: model-test cases-check docs-check reset-check bench mutants place early check-floorplan
