@@ -1,0 +1,81 @@
+# Salalah-PC on ASAP7, OpenROAD-flow-scripts design configuration
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = salalah_pc
+export DESIGN_NICKNAME = salalah_pc
+
+# Sources, from the design's own file list
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+READ_DESIGN_JSON := python3 -c 'import json, sys; print(" ".join("$(PROJECT_ROOT)/" + f for f in json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(DESIGN_JSON)
+export VERILOG_FILES := $(shell $(READ_DESIGN_JSON) files)
+export VERILOG_INCLUDE_DIRS := $(shell $(READ_DESIGN_JSON) inc)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/salalah_pc.sdc
+
+# SRAM macros
+MACROS = fakeram7_256x256 fakeram7_64x256 fakeram_256x128 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries and corners
+# LVT comes first, so flops and clock buffers are LVT. SLVT is there for the
+# worst paths only, against the cap of 35% of cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets its own list after this file is read, hence override.
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis
+# Every module is kept whole, so that its cells carry the unit's instance
+# name, which the floorplan uses to size the register file's region.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/keep_registers.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Floorplan
+# Timing repair before placement has no wires to go on, takes minutes and
+# swaps cells to SLVT that placement may not need, against the 35% cap. The
+# synthesis buffers are removed instead, and repair starts after placement.
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Placement
+# The routability loop doubled the placement time without reaching its own
+# target, so congestion is judged at global routing instead.
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ready_register.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+
+# Clock tree
+# Port budgets count from the mean clock arrival, so timing repair waits for
+# post_cts.tcl, which reads the constraints again once the tree is built.
+# Hold is repaired with 20 ps to spare for the extracted parasitics.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export PROJECT_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 20
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,51 @@
+# Pin sides by interface
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc port_names {args} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $args {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  if {![llength $names]} {
+    error "no port matches $args"
+  }
+  return $names
+}
+
+proc macro_box {master_name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      return [$inst getBBox]
+    }
+  }
+  error "no $master_name placed"
+}
+
+set die [$block getDieArea]
+set die_top [expr {[$die yMax] / double($dbu)}]
+set die_right [expr {[$die xMax] / double($dbu)}]
+
+# Beamformer input, west edge above the history SRAM and its 2 um keep-out
+set history_top [expr {[[macro_box fakeram7_64x256] yMax] / double($dbu) + 2.0}]
+set_io_pin_constraint -region left:$history_top-$die_top \
+  -pin_names [port_names bf_valid bf_start bf_data*]
+
+# Output stream, east edge
+set_io_pin_constraint -region right:* \
+  -pin_names [port_names out_ready out_valid out_first out_last out_data*]
+
+# AHB-Lite, interrupt, clocks and resets, north edge
+set_io_pin_constraint -region top:* -pin_names [port_names ahb_* irq clk hclk rst_n hresetn]
+
+# Scan, south edge east of the spectrum store
+# West of it the SRAMs line the south edge.
+set spectrum_right [expr {[[macro_box fakeram_256x128] xMax] / double($dbu) + 10.0}]
+set_io_pin_constraint -region bottom:$spectrum_right-$die_right \
+  -pin_names [port_names scan_* test_mode]

@@ -1,0 +1,10 @@
+# Timing repair after the clock tree
+# Port budgets count from the mean clock arrival, which exists only once the
+# tree is built, so the constraints are read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
