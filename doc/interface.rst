@@ -466,9 +466,11 @@ write and sets CORE_RESET. The core then ignores beats until the next
 In the first cycle after release, an AHB transfer is served as usual, because
 the fabric was not in reset. A ``bf_start`` in that cycle starts no line,
 because the copy has not arrived yet, and its samples are not counted, because
-no line has started since reset. The core is idle until the copy arrives, so a
-spectrum access at that time is performed, unless the copy with ENABLE 1
-reaches the core first.
+no line has started since reset. The fabric treats the core as in reset for 16
+``clk`` cycles after release and two ``hclk`` cycles more for the synchronizer
+(about 24 ns), so a spectrum access in that time gets ERROR. After it the core
+is idle until the copy arrives, so an access is performed, unless the copy with
+ENABLE 1 reaches the core first.
 
 Fabric reset
 ------------
@@ -577,6 +579,7 @@ timing, counts and drops they cause.
      - The core takes the copy whole or not at all. After release the defaults
        follow as the next copy.
    * - First cycle after a core reset
-     - An AHB transfer is served. A ``bf_start`` starts no line.
+     - An AHB register transfer is served, and a spectrum access gets ERROR
+       for about 24 ns after release. A ``bf_start`` starts no line.
    * - First cycle after a fabric reset
      - An AHB transfer is served normally.

@@ -549,8 +549,12 @@ sections Configuration copies and Disabling the core.
 When the core leaves reset it asks the fabric for the whole set, so it resumes
 at the next ``bf_start`` with no firmware write. The core returns snapshots of
 its state (idle, line count, counters, event bits) by a second handshake,
-continuously. Spectrum accesses go to the core by a handshake of the same kind
-and are performed there only if the core is idle at the access.
+continuously. Both use four phases. Spectrum accesses go to the core by a
+two-phase handshake (a toggle each way), which keeps a write to about seven
+``hclk`` cycles, and are performed there only if the core is idle at the
+access. A write is acknowledged at the edge that writes the row, so a core
+reset stops both or neither, and the stored request turns into a read once
+answered, so that a repeat after ``hresetn`` changes nothing.
 
 Every signal that crosses between ``clk`` and ``hclk`` is either a handshake
 control bit passed through a two-flop synchronizer (``spc_sync``) or payload
