@@ -31,6 +31,18 @@ until a stage reports them. Area is the standard-cell area after the stage
      - 10,869
      - `Trial placement at 32 register-file entries <trial_placement.rst>`_
 
+   * - base
+     - 24fac81, 28 entries
+     - global placement (CI's stage); then, in a copy, detailed placement and
+       one ``repair_timing`` pass
+     - -90.5 at global placement, -12.8 after repair
+     - -4,063, -38.1 after repair
+     -
+     - global placement below 0.1
+     -
+     - 10,795
+     - `Placement at 28 register-file entries <placement.rst>`_
+
 Function runs (bench, coverage, mutants) are recorded in
 `First sign-off runs of the testbench, coverage and mutants
 <first_function_runs.rst>`_.
