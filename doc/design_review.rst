@@ -71,7 +71,7 @@ First review
      - Four-state reset simulation (Icarus) with every clock gate closed at
        the start. Gate-level runs from random starts. core_reset and
        fabric_reset.
-     - partly: core_reset and fabric_reset pass (bench at 24fac81). The four-state reset simulation and the gate-level runs have not been run yet
+     - partly: core_reset and fabric_reset pass (bench at 24fac81), and the four-state reset simulation passes (``make reset-check``). Gate-level runs have not been run yet
    * - R5
      - serious
      - A line that ends 192 samples into a hop makes the next line start at
@@ -135,7 +135,7 @@ First review
      - All ports are constrained in both modes, and any false path has a
        written reason.
      - ``signoff run --early`` in CI, both modes.
-     - STATUS_R11
+     - passed: ``signoff run --early`` on the placed database passes sdc, constrained and exceptions in both modes (CI run at ac6fb1e)
    * - R12
      - minor
      - Eight equal chains with none crossing a domain are impossible unless the
@@ -143,7 +143,7 @@ First review
      - The ``clk`` chains are of equal length and the ``hclk`` chain is no
        longer than them.
      - Scan shift simulation through every chain. CI chain check.
-     - STATUS_R12
+     - partly: seven ``clk`` chains of 1,022 to 1,023 flops and one ``hclk`` chain of 223 pass the floorplan and scan check (run base). The scan shift simulation has not been written yet
    * - R13
      - minor
      - The spectrum store has its 267 pins on one 84 um side. On the south
@@ -153,7 +153,7 @@ First review
        read bus registered at the multipliers.
      - CI floorplan check of macro orientation. Placed timing of the read
        path.
-     - STATUS_R13
+     - partly: the floorplan check holds every macro's orientation (run base). The placed timing of the read path has not been reported on its own
 
 Second review
 =============
