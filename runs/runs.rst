@@ -46,3 +46,10 @@ until a stage reports them. Area is the standard-cell area after the stage
 Function runs (bench, coverage, mutants) are recorded in
 `First sign-off runs of the testbench, coverage and mutants
 <first_function_runs.rst>`_.
+
+CI on a clean clone of commit ac6fb1e (``bash .ci/run`` with an empty HOME)
+passed in 34 minutes: the model's checks, the cases unchanged, the documents,
+the reset check, lock, design, bench, coverage and mutants, the flow through
+global placement with its checks, the early sign-off run (lock, placement,
+exceptions, constrained and sdc passed in both modes) and the floorplan and
+scan check. Synthesis took about 8 minutes of it and global placement about 9.
