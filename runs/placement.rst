@@ -17,6 +17,13 @@ The floorplan script sized the core from 9,972 um2 of cells (every flop taken
 as its scan flop) and 14,694 um2 of macros at 54%: die 308.88 x 154.44 um. The
 floorplan and scan check passed, with seven ``clk`` chains of 1,022 or 1,023
 flops and one ``hclk`` chain of 223, every one of the 7,379 flops in a chain.
+Run once on a spoiled copy of the placed database (bank 1 flipped to MY and
+``out_valid`` moved to the west edge), the same check failed as it should::
+
+    FAIL  banks 0 and 1 face each other (MY, MY)
+    FAIL  channel between banks 0 and 1 is 12 um (-21.248)
+    FAIL  keep-out around u_osb/g_bank\[1\].u_bank/u_macro
+    FAIL  every signal pin on its edge {out_valid on west, not east}
 
 .. list-table::
    :header-rows: 1
