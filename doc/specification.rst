@@ -1305,7 +1305,9 @@ Power grid
 ----------
 
 The grid has followpins on M1 and M2 along the cell rows, straps on M5 and M6,
-and a mesh on M8 and M9. The M9 straps are the block's supply pins. The macros
+and a mesh on M8 and M9. M6 and M8 both run horizontally, so sparse M7 straps
+(0.544 um wide, 20 um pitch) join them. The M9 straps (1.6 um, one per net
+every 40 um) are the block's supply pins. The macros
 bring their supply pins out on M4, and the M5 straps that cross them connect to
 those pins.
 
