@@ -4,6 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/salalah_pc.toml
 
 include flow/flow.mk
+include mk/checks.mk mk/scan.mk mk/views.mk
 
 .PHONY: help test model-test cases cases-check docs-check bench mutants cells reset-check
 
@@ -15,6 +16,11 @@ help:
 	@echo "make place       flow through global placement (synth, floorplan, place)"
 	@echo "make cells       cells by unit at the package's RF_ENTRIES (RF=N to change)"
 	@echo "make reset-check four-state reset simulation in Icarus"
+	@echo "make final       flow to the routed, filled database and its GDS"
+	@echo "make views       hand-off views in build/views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC)"
+	@echo "make own-checks  utilization, SLVT share, clock tree, one-cycle read and nine-cycle loop (ODB=, NETLIST=)"
+	@echo "make scan-check  scan shift simulation of every chain (ODB=, CHAINS=)"
+	@echo "make signoff     flow to GDS, views, the full signoff run and the project's own checks"
 
 # Model and cases
 model-test:

@@ -68,6 +68,10 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ready_register.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 
 # Clock tree
+# pre_cts.tcl sizes the tree with M5's wire resistance and takes the SRAM
+# clock pins off it, and post_cts.tcl hangs them on the register tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+
 # Port budgets count from the mean clock arrival, so timing repair waits for
 # post_cts.tcl, which reads the constraints again once the tree is built.
 # Hold is repaired with 20 ps to spare for the extracted parasitics.
@@ -79,3 +83,11 @@ export HOLD_SLACK_MARGIN = 20
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
+
+# Reports
+# The flow's own metric reports are skipped, since scripts/report_timing.tcl
+# and sign-off report what is judged.
+export SKIP_REPORT_METRICS = 1

@@ -16,9 +16,10 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # A stage reruns when the content of its inputs changes, not their dates. Its
 # stamp holds a hash of the settings that ORFS passes to the stage, of every
 # project file that those settings name (include folders too), and of the
-# stage's input results.
-# The stamp is rewritten only when that hash changes.
-CONFIG_VARIABLES := $(shell sed -nE 's/^(override )?(export )?([A-Z0-9_]+) *[:?]?=.*/\3/p' flow/config.mk) SIGNOFF_MODE
+# stage's input results, and is rewritten only when that hash changes.
+# design.json counts through VERILOG_FILES alone, so that an edit to its other
+# keys, such as the testbench's, reruns nothing.
+CONFIG_VARIABLES := $(filter-out DESIGN_JSON READ_DESIGN_JSON,$(shell sed -nE 's/^(override )?(export )?([A-Z0-9_]+) *[:?]?=.*/\3/p' flow/config.mk)) SIGNOFF_MODE
 stage_settings = $(filter-out $(shell $(FLOW_HOME)/scripts/non_stage_variables.py $(1)),$(CONFIG_VARIABLES))
 
 define stage_stamp

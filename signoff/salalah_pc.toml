@@ -91,3 +91,87 @@ name = ["scan_*", "test_mode"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Core reset
+# hresetn has no entry. It is synchronous to hclk, timed from an hclk input
+# delay, and reaches only hclk flops.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.reset_meta"]
+modes = ["func"]
+reason = "asynchronous core reset, which enters only the two-flop spc_reset_sync that asserts and releases it on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchroniser so that the tester drives the core reset on clk, and with scan_en at 1 no flop takes its D input while the chains shift"
+
+# Handshake controls
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_regs.copy_request", "u_fabric_regs.status_acknowledge", "u_fabric_regs.access_request"]
+to = ["u_core_regs.u_copy_request_sync.meta", "u_core_regs.u_status_acknowledge_sync.meta", "u_core_regs.u_access_request_sync.meta"]
+reason = "copy request, status acknowledge and access request toggle, each through a two-flop spc_sync on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.copy_acknowledge", "u_core_regs.status_request", "u_core_regs.access_acknowledge", "u_core_regs.core_in_reset"]
+to = ["u_fabric_regs.u_copy_acknowledge_sync.meta", "u_fabric_regs.u_status_request_sync.meta", "u_fabric_regs.u_access_acknowledge_sync.meta", "u_fabric_regs.u_core_in_reset_sync.meta"]
+reason = "copy acknowledge, status request, access acknowledge toggle and the core's reset and settling level, each through a two-flop spc_sync on hclk"
+
+# Payloads
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric_regs.copy_enable", "u_fabric_regs.copy_hops", "u_fabric_regs.copy_lp", "u_fabric_regs.copy_shift_short", "u_fabric_regs.copy_shift_long"]
+reason = "the configuration copy is loaded only while no copy handshake is open, and the core captures it when the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric_regs.access_write", "u_fabric_regs.access_word", "u_fabric_regs.access_wdata"]
+reason = "the access payload changes only while no access is outstanding, and the core captures it when the synchronised request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.status_idle", "u_core_regs.status_line_count", "u_core_regs.status_dropped_blocks", "u_core_regs.status_dropped_samples", "u_core_regs.status_core_reset", "u_core_regs.status_overrun", "u_core_regs.status_config_error"]
+reason = "the status snapshot is loaded only while no status handshake is open, and the fabric captures it when the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.access_error", "u_core_regs.access_rdata"]
+reason = "the access answer settles no later than the acknowledge toggle, and the fabric takes it once the synchronised acknowledge has followed its request"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "transfers are word-aligned, so haddr[1:0] is not decoded, and htrans[0] only tells SEQ from NONSEQ, which the slave takes alike"
+
+# IR drop feeds
+# Each rail has a bump every 40 um both ways, so each M9 strap gets four feed
+# points on a 40 um pitch, centred on the die. The straps' centres come from
+# the floorplan database (VSS at 12.16 + 40k um, VDD at 32.16 + 40k um).
+# Power is taken at the typical corner, which is sign-off's rule for the drop.
+# SS at 100 C has about seven times TT's leakage and is the timing corner.
+[power]
+corner = "TT"
+sources.VDD = [
+  ["M9", 32.16, 17.22], ["M9", 32.16, 57.22], ["M9", 32.16, 97.22], ["M9", 32.16, 137.22],
+  ["M9", 72.16, 17.22], ["M9", 72.16, 57.22], ["M9", 72.16, 97.22], ["M9", 72.16, 137.22],
+  ["M9", 112.16, 17.22], ["M9", 112.16, 57.22], ["M9", 112.16, 97.22], ["M9", 112.16, 137.22],
+  ["M9", 152.16, 17.22], ["M9", 152.16, 57.22], ["M9", 152.16, 97.22], ["M9", 152.16, 137.22],
+  ["M9", 192.16, 17.22], ["M9", 192.16, 57.22], ["M9", 192.16, 97.22], ["M9", 192.16, 137.22],
+  ["M9", 232.16, 17.22], ["M9", 232.16, 57.22], ["M9", 232.16, 97.22], ["M9", 232.16, 137.22],
+  ["M9", 272.16, 17.22], ["M9", 272.16, 57.22], ["M9", 272.16, 97.22], ["M9", 272.16, 137.22],
+]
+sources.VSS = [
+  ["M9", 12.16, 17.22], ["M9", 12.16, 57.22], ["M9", 12.16, 97.22], ["M9", 12.16, 137.22],
+  ["M9", 52.16, 17.22], ["M9", 52.16, 57.22], ["M9", 52.16, 97.22], ["M9", 52.16, 137.22],
+  ["M9", 92.16, 17.22], ["M9", 92.16, 57.22], ["M9", 92.16, 97.22], ["M9", 92.16, 137.22],
+  ["M9", 132.16, 17.22], ["M9", 132.16, 57.22], ["M9", 132.16, 97.22], ["M9", 132.16, 137.22],
+  ["M9", 172.16, 17.22], ["M9", 172.16, 57.22], ["M9", 172.16, 97.22], ["M9", 172.16, 137.22],
+  ["M9", 212.16, 17.22], ["M9", 212.16, 57.22], ["M9", 212.16, 97.22], ["M9", 212.16, 137.22],
+  ["M9", 252.16, 17.22], ["M9", 252.16, 57.22], ["M9", 252.16, 97.22], ["M9", 252.16, 137.22],
+  ["M9", 292.16, 17.22], ["M9", 292.16, 57.22], ["M9", 292.16, 97.22], ["M9", 292.16, 137.22],
+]

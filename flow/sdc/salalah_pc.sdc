@@ -36,8 +36,13 @@ if {$mode eq "shift"} {
 } else {
   set test_value 0
 }
-# In shift every scan flop takes SI and every clock gate is forced open, in func they capture D.
-set_case_analysis $test_value [get_ports scan_en]
+# Sign-off sets SIGNOFF_MODE and holds scan_en. The flow leaves it free,
+# because a net held constant gets no buffers, and scan_en reaches every scan
+# flop and clock gate.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # In shift every scan flop takes SI and every clock gate is forced open, in func they capture D.
+  set_case_analysis $test_value [get_ports scan_en]
+}
 # test_mode bypasses the reset synchroniser in shift, because the tester drives rst_n there.
 set_case_analysis $test_value [get_ports test_mode]
 

@@ -1,0 +1,66 @@
+# Hand-off views and the full sign-off run
+
+VIEWS_DIR ?= build/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_SDC ?= flow/sdc/salalah_pc.sdc
+VIEWS_THREADS ?= 8
+
+# The final results are named by their absolute path, so that no rule of
+# flow.mk matches them. The views are then written from the results as they
+# stand and never start the flow, which make signoff runs first.
+FINAL_DIR ?= $(CURDIR)/$(FLOW_RESULTS)
+FINAL_DATABASE = $(FINAL_DIR)/6_final.odb
+
+VIEWS := $(addprefix $(VIEWS_DIR)/salalah_pc,.lef .gds .v .sdc _ss.lib _ff.lib _slow.spef _fast.spef)
+
+# A setting of the flow, as ORFS resolves it
+orfs_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+# One openroad session for the target, with its log in the work folder. The
+# second argument adds settings for the script.
+view_session = @echo "Writing $@"; \
+	mkdir -p $(@D) $(VIEWS_WORK) && \
+	$(2) VIEW=$(1) VIEW_DATABASE=$(FINAL_DATABASE) VIEW_OUTPUT=$@ VIEW_WORK=$(VIEWS_WORK) VIEW_SDC=$(VIEWS_SDC) \
+	openroad -no_init -threads $(VIEWS_THREADS) -exit $(CURDIR)/scripts/write_views.tcl \
+	> $(VIEWS_WORK)/$(@F).log 2>&1 || { rm -f $@ $@.partial $@.exact; tail -n 20 $(VIEWS_WORK)/$(@F).log; exit 1; }; \
+	tail -n 1 $(VIEWS_WORK)/$(@F).log
+
+.PHONY: views
+views: $(VIEWS)
+
+$(VIEWS_DIR)/salalah_pc.lef: $(FINAL_DATABASE) scripts/write_views.tcl
+	$(call view_session,lef)
+
+$(VIEWS_DIR)/salalah_pc.v: $(FINAL_DATABASE) scripts/write_views.tcl
+	$(call view_session,netlist)
+
+$(VIEWS_DIR)/salalah_pc.gds: $(FINAL_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@.partial
+	mv $@.partial $@
+
+# Parasitics and timing by corner
+$(VIEWS_DIR)/salalah_pc_%.spef: $(FINAL_DATABASE) scripts/write_views.tcl
+	$(call view_session,spef,VIEW_CORNER=$* RCX_RULES=$(call orfs_setting,RCX_RULES))
+
+$(VIEWS_DIR)/salalah_pc_ss.lib: $(VIEWS_DIR)/salalah_pc_slow.spef $(FINAL_DATABASE) $(VIEWS_SDC) scripts/write_views.tcl
+	$(call view_session,lib,VIEW_SPEF=$< VIEW_LIBRARIES="$(call orfs_setting,SLOW_LIB_FILES)")
+
+$(VIEWS_DIR)/salalah_pc_ff.lib: $(VIEWS_DIR)/salalah_pc_fast.spef $(FINAL_DATABASE) $(VIEWS_SDC) scripts/write_views.tcl
+	$(call view_session,lib,VIEW_SPEF=$< VIEW_LIBRARIES="$(call orfs_setting,FAST_LIB_FILES)")
+
+$(VIEWS_DIR)/salalah_pc.sdc: $(VIEWS_DIR)/salalah_pc_slow.spef $(FINAL_DATABASE) $(VIEWS_SDC) scripts/write_views.tcl
+	$(call view_session,sdc,VIEW_SPEF=$< VIEW_LIBRARIES="$(call orfs_setting,SLOW_LIB_FILES)")
+
+# Full sign-off
+# The flow must finish before anything else starts. The steps after it go on
+# when one of them fails (-k), so that one run shows every miss.
+.PHONY: signoff signoff-steps signoff-full
+signoff:
+	$(MAKE) final
+	$(MAKE) -k signoff-steps
+
+signoff-steps: views .WAIT signoff-full .WAIT own-checks scan-check
+
+signoff-full:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8
