@@ -25,6 +25,7 @@ LONG_OUTPUTS = 129
 BANDWIDTH_HZ = 4.0e6
 NLFM_BEND = 1.1
 PEAK_TARGET = 12000
+TONE_AMPLITUDE = 30
 
 # The first line waits for the configuration written at sample 0 to reach the core.
 FIRST_LINE = 24
@@ -240,6 +241,15 @@ def check_unique_headers(name, packets):
         seen[header] = packet.gates
 
 
+def check_small_first_pass(result, beam, hop):
+    """The long block's F0 must leave its maximum, 8 to 15, in leg 0's Q alone."""
+    block = next(b for b in result.blocks if b.channel == 1 and b.beam == beam and b.hop == hop)
+    written = block.result.pass_result("F0").mantissa
+    legs = np.abs(written).reshape(4, 128, 2)
+    if np.any(legs[1:] > 0) or np.any(legs[0, :, 0] >= 8) or not 8 <= np.max(legs[0, :, 1]) <= 15:
+        raise RuntimeError(f"beam {beam} hop {hop}: F0 does not hold its maximum in leg 0's Q alone")
+
+
 def calibrate_shifts(scene_seed, hops=2, pulse=129):
     """Shifts that put the strongest standard target near PEAK_TARGET."""
     case = CaseBuilder("calibration", FIRST_LINE + HOP_SAMPLES * hops + 2000)
@@ -287,11 +297,21 @@ def case_hops8(shift_short, shift_long, notes):
     cut = FIRST_LINE + 3 * HOP_SAMPLES + 128
     case.line(FIRST_LINE, cut - FIRST_LINE, Scene(20, gates, amplitudes))
 
+    # Beam 7 carries only a faint tone at -fs/4 while hop 1 is read. The long
+    # channel turns it into the constant 30j, so F0 of that block writes 15j in
+    # leg 0 and zeros elsewhere, and F1's headroom hangs on bit 3 of one lane.
+    tone = np.array([(0, TONE_AMPLITUDE), (TONE_AMPLITUDE, 0), (0, -TONE_AMPLITUDE), (-TONE_AMPLITUDE, 0)])
+    first = HOP_SAMPLES - 32
+    last = 2 * HOP_SAMPLES + 288
+    case.data[FIRST_LINE + first:FIRST_LINE + last, 7] = tone[np.arange(first, last) % 4]
+
     # A bf_start with ENABLE clear ends the line and starts none
     case.write(cut - 200, CTRL, 0)
     scene = Scene(21, (), ())
     case.samples(cut, scene.noise_only(64), start=True)
-    case.write_files(case.build((1500, 2048), all_required=True), notes)
+    result = case.build((1500, 2048), all_required=True)
+    check_small_first_pass(result, beam=7, hop=1)
+    case.write_files(result, notes)
 
 
 def case_ready_bursts(shift_short, shift_long, notes):

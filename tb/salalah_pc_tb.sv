@@ -884,6 +884,26 @@ module salalah_pc_tb;
       note("spectrum read while the core runs got ERROR");
   endtask
 
+  // While out_ready is held, the ring writer reaches the hop 0 batch. Its queued
+  // blocks fall together at the writer's first word, but the first stage that
+  // stalls on the held drain has read ahead and falls alone at a later word.
+  task automatic overrun_steps_check();
+    logic [31:0] value;
+    logic [31:0] steps[$];
+    string text = "";
+    steps.push_back(32'h0);
+    while (ready_hold > 0 || ready_hold_requested) begin
+      read_register(DROPPED_BLOCKS, value);
+      if (value !== steps[$])
+        steps.push_back(value);
+    end
+    foreach (steps[position])
+      text = {text, $sformatf(" %0d", steps[position])};
+    note($sformatf("DROPPED_BLOCKS while out_ready was held:%s", text));
+    if (steps.size() < 3 || steps[1] < 2 || steps[2] !== steps[1] + 1)
+      error("overrun: DROPPED_BLOCKS did not rise for the queued blocks first and then by one for the stalled first stage");
+  endtask
+
   task automatic run_actions();
     for (int position = 0; position < action_count; position++) begin
       int index = int'(action_words[position][71:48]);
@@ -1079,6 +1099,8 @@ module salalah_pc_tb;
     // actions and samples side by side
     stream_started = 1;
     run_actions();
+    if (test_name == "overrun")
+      overrun_steps_check();
     wait_sample(sample_count);
     while (ready_hold > 0 || ready_hold_requested)
       @(negedge clk);
