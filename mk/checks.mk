@@ -1,6 +1,6 @@
 # The project's own checks of targets that sign-off does not measure
 
-ODB ?= build/flow/results/asap7/salalah_pc/base/6_final.odb
+ODB ?= $(FLOW_RESULTS)/6_final.odb
 NETLIST ?= $(basename $(ODB)).v
 CHECKS_WORK ?= build/checks
 OWN_CHECKS := utilization slvt clock-tree regfile-read loop

@@ -1,5 +1,5 @@
 # Scan shift simulation of every chain on the gate-level netlist
-ODB ?= build/flow/results/asap7/salalah_pc/base/6_final.odb
+ODB ?= $(FLOW_RESULTS)/6_final.odb
 CHAINS ?= $(dir $(ODB))scan_chains.txt
 SCAN_WORK ?= build/scan
 

@@ -28,22 +28,23 @@ module spc_complex_multiplier (
 );
 
   // Stage A: coefficient side
-  logic signed [16:0] plus_left;
-  logic signed [16:0] plus_right;
-  logic signed [16:0] minus_left;
-  logic signed [16:0] minus_right;
-  logic signed [16:0] plus;
-  logic signed [16:0] minus;
-  logic take_plus;
+  // The twiddle and spectrum sums are both formed, and the pass select picks
+  // one after the adders, because the select fans out to every multiplier
+  // and ahead of the adders it set the engine's slowest path.
+  logic signed [16:0] twiddle_plus;
+  logic signed [16:0] twiddle_minus;
+  logic signed [16:0] spectrum_plus;
+  logic signed [16:0] spectrum_minus;
+  logic signed [16:0] twiddle_difference;
+  logic signed [16:0] twiddle_total;
   logic signed [16:0] twiddle_c;
 
-  assign plus_left = spectrum ? 17'(coefficient_real) : {1'b0, cosine};
-  assign plus_right = spectrum ? 17'(coefficient_imag) : {2'b00, sine};
-  assign minus_left = spectrum ? 17'(coefficient_imag) : {1'b0, cosine};
-  assign minus_right = spectrum ? 17'(coefficient_real) : {2'b00, sine};
-  assign plus = plus_left + plus_right;
-  assign minus = minus_left - minus_right;
-  assign take_plus = ~spectrum & difference_uses_plus;
+  assign twiddle_plus = {1'b0, cosine} + {2'b00, sine};
+  assign twiddle_minus = {1'b0, cosine} - {2'b00, sine};
+  assign spectrum_plus = 17'(coefficient_real) + 17'(coefficient_imag);
+  assign spectrum_minus = 17'(coefficient_imag) - 17'(coefficient_real);
+  assign twiddle_difference = difference_uses_plus ? twiddle_plus : twiddle_minus;
+  assign twiddle_total = difference_uses_plus ? twiddle_minus : twiddle_plus;
   assign twiddle_c = sign_c ? -{1'b0, magnitude_c} : {1'b0, magnitude_c};
 
   // Stage A: data side
@@ -65,8 +66,8 @@ module spc_complex_multiplier (
     real_a <= (~spectrum & sign_difference) ? -data_real_wide : data_real_wide;
     imag_a <= (~spectrum & sign_total) ? -data_imag_wide : data_imag_wide;
     c_a <= spectrum ? 17'(coefficient_real) : twiddle_c;
-    difference_a <= take_plus ? plus : minus;
-    total_a <= take_plus ? minus : plus;
+    difference_a <= spectrum ? spectrum_minus : twiddle_difference;
+    total_a <= spectrum ? spectrum_plus : twiddle_total;
   end
 
   // Stage B: each product as two carry-save rows

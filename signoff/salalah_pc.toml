@@ -3,10 +3,14 @@ include = "signoff/salalah_pc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow variant to judge: -D variant=NAME
+[vars]
+variant = "v2"
+
 [files]
-synth = "build/flow/results/asap7/salalah_pc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/salalah_pc/base/6_final.odb"
-gds = "build/flow/results/asap7/salalah_pc/base/6_final.gds"
+synth = "build/flow/results/asap7/salalah_pc/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/salalah_pc/$variant/6_final.odb"
+gds = "build/flow/results/asap7/salalah_pc/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -37,9 +37,19 @@ set history_top [expr {[[macro_box fakeram7_64x256] yMax] / double($dbu) + 2.0}]
 set_io_pin_constraint -region left:$history_top-$die_top \
   -pin_names [port_names bf_valid bf_start bf_data*]
 
-# Output stream, east edge
-set_io_pin_constraint -region right:* \
-  -pin_names [port_names out_ready out_valid out_first out_last out_data*]
+# Output stream, east edge, side by side in bus order
+# The output pins get only 320 ps from the clock, through one ready copy, a
+# byte select and the pin buffer. Kept together, they lie within a few
+# microns of the ready copies placed beside out_ready.
+set stream_pins {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  lappend stream_pins "out_data\[$bit\]"
+}
+lappend stream_pins out_valid out_first out_ready out_last
+for {set bit 32} {$bit < 64} {incr bit} {
+  lappend stream_pins "out_data\[$bit\]"
+}
+set_io_pin_constraint -region right:* -group -order -pin_names $stream_pins
 
 # AHB-Lite, interrupt, clocks and resets, north edge
 set_io_pin_constraint -region top:* -pin_names [port_names ahb_* irq clk hclk rst_n hresetn]
