@@ -74,6 +74,20 @@ flops for scan flops after synthesis and stitches chain *i* from
 ``scan_in[i]`` to ``scan_out[i]``, because ``scan_replace`` fails on ASAP7. In
 the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
 
+Clock tree
+----------
+
+The flow builds one tree for each clock with OpenROAD's tree builder. It sizes
+the tree with M5's wire resistance, since the tree is routed on M5 and above,
+rather than the platform's estimate, which is close to M2's. The builder puts
+macros and clock gates on a tree of their own that reaches them early, so the
+SRAM clock pins are taken off the clock net before the tree is built and each
+is then joined to the nearest leaf of the ``clk`` tree that clocks ungated
+registers (``flow/scripts/pre_cts.tcl`` and ``post_cts.tcl``). An SRAM is then
+clocked with the registers that feed it and read it, and its input hold needs
+fewer buffers. Timing repair waits until the tree is built, because the port
+budgets count from the mean clock arrival.
+
 Timing targets
 --------------
 
@@ -1290,6 +1304,12 @@ Pins
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 18
      - 290 um
+
+The east pins stand side by side in bus order, ``out_data[31:0]``, then
+``out_valid``, ``out_first``, ``out_ready`` and ``out_last``, then
+``out_data[63:32]``. An output has 320 ps from the clock for the ready copy, its
+byte select and the pin buffer, and with the pins together every ready copy is
+within a few microns of its byte.
 
 The west pins sit above the history SRAM, which fills the first 47 um of that
 edge, so they have about 98 um and are the densest group, at about one pin per

@@ -76,3 +76,58 @@ foreach inst $::ready_registers {
   puts [format "Ready register %s at (%.3f, %.3f)" [$inst getName] [expr {$x / double($dbu)}] [expr {[$row_box yMin] / double($dbu)}]]
   incr index
 }
+
+# Output slots beside the stream pins
+# Each output is a byte select between its two slot flops, so the slots are
+# held next to the pins too, in the rows level with their own pin and west
+# of the ready registers. The selects and pin buffers then follow them to the
+# edge instead of sitting with the rest of the output stage.
+proc stream_pin_y {name} {
+  set block [ord::get_db_block]
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set slot_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_output/slot_[ab](_valid|\\?\[([0-9]+)\\?\])\$} [$inst getName] -> field bit]} continue
+  if {$field eq "_valid"} {
+    set pin out_valid
+  } elseif {$bit == 64} {
+    set pin out_last
+  } elseif {$bit == 65} {
+    set pin out_first
+  } else {
+    set pin "out_data\[$bit\]"
+  }
+  lappend slot_flops [list $inst [stream_pin_y $pin]]
+}
+if {[llength $slot_flops] != 134} {
+  error "expected 134 output slot flops (two beats of 66 bits and two valid flags), found [llength $slot_flops]"
+}
+
+set row_height [[lindex $rows 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set columns 6
+set column_width [expr {2 * [[[lindex [lindex $slot_flops 0] 0] getMaster] getWidth]}]
+set row_fill [dict create]
+foreach entry [lsort -integer -index 1 $slot_flops] {
+  lassign $entry inst y
+  set row_index [expr {int(($y - [[[lindex $rows 0] getBBox] yMin]) / $row_height)}]
+  while {[dict exists $row_fill $row_index] && [dict get $row_fill $row_index] >= $columns} {
+    incr row_index [expr {$row_index < $pin_row ? -1 : 1}]
+  }
+  set row_index [expr {max(0, min([llength $rows] - 1, $row_index))}]
+  dict incr row_fill $row_index
+  set column [dict get $row_fill $row_index]
+  set row [lindex $rows $row_index]
+  set row_box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set x [expr {[$row_box xMax] - (2 + $column) * $column_width}]
+  set x [expr {[$row_box xMin] + $site_width * (($x - [$row_box xMin]) / $site_width)}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  lappend ::ready_registers $inst
+}
+puts "Output slot flops held beside the stream pins: [llength $slot_flops]"
