@@ -188,7 +188,7 @@ Second review
        write that reaches a word still to be read drops the block, counts it
        and raises OVERRUN.
      - overrun
-     - passed in the engine's unit testbench (two aborts). No top-level case aborts an active first stage yet
+     - passed in the engine's unit testbench (two aborts), and at the top level in overrun (bench at b579c19), which checks that DROPPED_BLOCKS rises by one for the stalled first stage
    * - 3
      - serious
      - ENABLE took effect only at a ``bf_start``. With the input stopped

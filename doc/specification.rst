@@ -1399,7 +1399,8 @@ The testbench has at most twelve runs, under 40 s together:
        block_cycles`` and ``FIGURE rf_entries`` and fails on any dropped block.
    * - hops8
      - An *H* = 8 line at full rate over three hops, then a cut. Fails on any
-       dropped block.
+       dropped block. Beam 7 carries a faint constant tone during hop 1, so
+       that one first pass has its maximum (8 to 15) in lane 0 alone.
    * - ready_bursts
      - ``out_ready`` low in bursts during drains.
    * - cut
@@ -1423,7 +1424,9 @@ The testbench has at most twelve runs, under 40 s together:
    * - overrun
      - ``out_ready`` held low long enough to drop blocks. Only optional
        packets. DROPPED_BLOCKS must equal the number of blocks that never
-       arrived, with OVERRUN and ``irq`` set.
+       arrived, with OVERRUN and ``irq`` set. While ``out_ready`` is held,
+       DROPPED_BLOCKS must rise first by the queued blocks and then by one
+       for the active first stage that the ring writer reaches.
    * - saturation
      - Full-scale inputs that clip the downconverter, and output shifts that
        clip the output conversion, with the flag checked.
@@ -1435,12 +1438,12 @@ The testbench has at most twelve runs, under 40 s together:
 of consecutive packets of one long batch (the eight long blocks that became
 ready together), over all batches of the workload run.
 
-At commit 24fac81 all twelve runs pass under ``signoff`` (lock, design and
-bench), and at commit 0666324 the runs cover over 90% of the RTL's lines and
-branches and catch 27 of 30 mutants over all modules and the control-logic
-draw. The results of each review item are in the Salalah-PC design review,
-column Status, and the runs in ``runs/``. Not run yet: gate-level simulation,
-the four-state reset simulation and the scan shift simulation.
+At commit b579c19 all twelve runs pass under ``signoff`` (lock, design and
+bench), cover 99.0% of the RTL's lines and 98.4% of its branches, and catch
+28 of 30 mutants over all modules and 20 of 20 in control logic. The two
+survivors change no port behaviour (``runs/first_function_runs.rst``). The
+results of each review item are in the Salalah-PC design review, column
+Status, and the runs in ``runs/``.
 
 The transform passes and the spectrum multiply cannot overflow 16 bits (every
 radix-4 result stays within 23,170 and every spectrum product within 32,764,

@@ -67,11 +67,44 @@ survivors showed missing tests, and the bench gained them in the same commit:
      - 27 of 30
      - passed
      - lines and branches over 90%, passed
+   * - mutants 5
+     - b579c19
+     - 28 of 30
+     - 20 of 20
+     - lines 99.0%, branches 98.4%, passed
 
-The three survivors of the last run are listed in the README as weaknesses,
-each with the reason that no test catches it yet:
+Run mutants 4 had left three survivors:
 ``waiting_maximum`` cleared on accept (most likely equivalent, the proof did not
 finish), bit 3 of one lane's magnitude in the block maximum (it matters only
 when every magnitude of a pass is below 16 and that lane alone holds the
 largest), and the reset term of the working SRAMs' read enable (a read during
 reset changes no output).
+
+The survivor in the block maximum (bit 3 of one lane's magnitude) is caught
+since commit b579c19: the ``hops8`` case puts a constant tone of amplitude 30
+on beam 7 during hop 1, so that block's first pass writes 15j to lane 0 and
+zeros elsewhere. With the bit lost, the next pass's headroom comes out 12
+instead of 11 and all 384 gates of that packet differ.
+
+The two that survive change nothing at the ports, by the following reasoning
+(the mutant tool's own proof did not finish on either):
+
+* ``waiting_maximum`` cleared on accept in the engine control. An accept
+  needs ``blk_ready``, which is set only in a cycle without reset or accept
+  in which ``active`` and ``waiting_maximum`` are both 0, and in that cycle
+  no branch sets ``waiting_maximum``. It is therefore already 0 at every
+  accept, and the mutant's next state equals the design's in every reachable
+  state.
+* The reset term of working SRAM 1's read enable. The read enable comes from
+  two flops with a synchronous reset, so it can be 1 only in the first reset
+  cycle, where the extra read changes no memory. ``rdata`` is used only when a
+  landing flag is set, and each landing flag is a reset flop loaded from the
+  read flop, so every use follows a read made with reset low at the same
+  address in both designs.
+
+The overrun run now also checks the abort of an active first stage at the
+ports: while ``out_ready`` is held, ``DROPPED_BLOCKS`` must first rise by the
+queued blocks and then by exactly one for the first stage that stalled on the
+drain. A copy of the engine control that aborts on any write to a block's
+slots passed every other check and failed this one. The model does not
+predict the abort word by word, so the check reads only the two steps.
