@@ -1142,7 +1142,10 @@ gives::
     (9,972 + 14,694) / 0.54 = 45,679 um2
     core 302.2 x 151.1 um, die 308.88 x 154.44 um with a 2.16 um margin
 
-The die is therefore about 309 by 154 um (47,700 um\ :sup:`2`).
+At RTL freeze (commit 9b7195b, run v3) the cells come to 10,021 um\ :sup:`2`,
+so the core is 305.64 x 150.66 um (46,048 um\ :sup:`2` once rounded to the row
+and site grid) and the die 309.96 x 154.98 um (48,038 um\ :sup:`2`). This is
+the outline that the block is handed over with.
 
 Power and IR drop
 -----------------

@@ -43,6 +43,42 @@ until a stage reports them. Area is the standard-cell area after the stage
      - 10,795
      - `Placement at 28 register-file entries <placement.rst>`_
 
+   * - base, second run
+     - 81ec4c7 (flow of e7ee5b3)
+     - clock tree and global routing; detailed routing stopped at 80% of
+       its first pass
+     - -46.4 after the tree (sign-off SDC, placement parasitics)
+     - -1,103
+     - 11,916 buffers at the tree, 895 at global routing
+     - 0 at global routing
+     -
+     - 11,220
+     - `Clock tree and the first global route <clock_tree.rst>`_
+
+   * - v2
+     - 9b7195b (stage A selects after its adders)
+     - clock tree and global routing; detailed routing stopped in its first
+       pass to free memory and cores for v3
+     - -47.5 after the tree, output pins only; -16.5 at register endpoints
+     - -1,284
+     - 12,237 buffers at the tree, 733 at global routing
+     - 0 at global routing
+     -
+     - 11,180
+     - `Clock tree and the first global route <clock_tree.rst>`_
+
+   * - v3
+     - 9b7195b (flow of b8adcaf, slots at the pins)
+     - global routing; detailed routing running at the time of this record
+     - -6.5 after the tree, +0.1 after global routing (flow SDC, both on
+       ``scan_en`` paths that sign-off holds)
+     - 0 after global routing
+     - +5.7 ps after global routing
+     - 0 at global routing
+     -
+     - 11,147
+     - `Run v3 <v3.rst>`_
+
 Function runs (bench, coverage, mutants) are recorded in
 `First sign-off runs of the testbench, coverage and mutants
 <first_function_runs.rst>`_.

@@ -2,46 +2,58 @@
 
 Salalah-PC is the eight-beam pulse compressor of a dual-polarization weather-radar SoC, built as one flat ASAP7 hard macro. It takes the digital beamformer's eight beams of 16-bit I/Q, splits each beam into a short-pulse and a long-pulse channel with a quarter-rate downconverter and a 15-tap halfband decimator, and compresses both by fast convolution: overlap-save blocks, a 512-point radix-4 FFT, a spectrum multiply and the inverse FFT, with block floating point and round-half-to-even saturation at every narrowing. It then fills the long pulse's blind range from the short channel and streams one range line per beam to the moment estimator. The core runs at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros, and the registers sit on a 400 MHz AHB-Lite port. `doc/specification.rst` is the specification, `doc/interface.rst` the behaviour at the ports and registers, and `doc/design_review.rst` the review results.
 
-![Placed layout](runs/placement.png)
+![Layout after global routing](runs/v3_placed.png)
 
-The picture shows standard cells in blue and the SRAM macros in red: the history SRAM in the south-west corner, the four buffer banks and the spectrum store along the south edge, and the two working SRAMs in the band north of the banks beside the register file.
+The picture shows run v3 after the clock tree and global routing: standard cells in blue and the SRAM macros in red. The history SRAM sits in the south-west corner, the four buffer banks and the spectrum store along the south edge, and the two working SRAMs north of the banks beside the register file. The output stage is the dense strip at the north end of the east edge, where the stream pins are.
 
 ## Status
 
-The block is **not signed off**. The full-size design passes its testbench, coverage and mutants, and has been placed. Clock tree, routing, GDS and the full `signoff` run are the next work, so every layout, timing and power figure below is from placement and is an estimate.
+The block is **not signed off**. The full-size design has been taken from RTL through scan, the clock tree and global routing with setup met in the flow (run v3), and sign-off's function and logic checks have run on that netlist. Detailed routing, fill, the GDS and the full `signoff` run on them are not done yet. Every check that has failed stands in `signoff/pending`, and the table below gives each target against its measured result.
 
-Figures name the run that made them (`runs/runs.rst`). "bench" is `signoff run --only lock,design,bench` at commit 24fac81, "mutants" the coverage and mutant run at commit 0666324, "base" the flow through global placement (`runs/placement.rst`); "base, repaired" is the same placement taken through `repair_design`, detailed placement and one `repair_timing` pass in a copy.
+The block is one flat level with no hardened partitions, so there is no hierarchy to time flat: sign-off's timing of the routed layout is the whole timing of the block.
+
+Figures name the run that made them (`runs/runs.rst`). "bench" is `signoff run --only lock,design,bench` at commit 9b7195b, "mutants" the coverage and mutant run at commit b579c19, "v3 logic" sign-off's function and logic checks on run v3's globally routed netlist (`runs/v3.rst`), "v3" the flow's own reports of that run, and "own checks" the project's scripts (`runs/own_checks.rst`).
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C | WNS -90.5 ps at global placement, -12.8 ps after placement repair (ideal clocks, `out_data` only) | base, base repaired | open: no clock tree or routing yet |
-| Fabric clock 400 MHz, asynchronous | worst `hclk` path +748 ps at global placement | base | open: not routed |
-| Setup uncertainty 30 ps core, 75 ps fabric, hold 10 ps | in the SDC of both modes | `flow/sdc/salalah_pc.sdc` | set, judged at sign-off |
-| Beamformer input 450 ps, output stream 650 ps, AHB 1.25 ns | in the SDC against the mean clock arrival | `flow/sdc/salalah_pc.sdc` | set; `out_data` misses by 12.8 ps after placement repair |
-| Full scan, eight chains, scan shift at 200 MHz | seven `clk` chains of 1,022 to 1,023 flops, one `hclk` chain of 223, all 7,379 flops | base | chains checked; shift simulation not written |
-| Outline twice as wide as tall | die 308.88 x 154.44 um | base | met |
-| Starting utilization 54% | 54% | base | met |
-| Pin edges (input west, output east, AHB and clocks north) | every signal pin on its edge | base, floorplan check | met |
-| Signals on M1 to M7, M8 and M9 for power | routing layers M2 to M7, supply pins on M9 | base, floorplan check | set; not routed yet |
-| SLVT at most 35% of cells | 32.6% after synthesis (25,156 of 77,267) | base | met at synthesis, not measured after repair |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C | setup met after global routing in the flow (+0.1 ps, both corners loaded, placement and global-route parasitics) | v3 | open: not yet timed by sign-off on the extracted layout |
+| Fabric clock 400 MHz, asynchronous | met in the flow | v3 | open: as above |
+| Setup uncertainty 30 ps core, 75 ps fabric, hold 10 ps | in the SDC of both modes; the flow repairs hold with 20 ps more | `flow/sdc/salalah_pc.sdc` | set; `signoff --early` sdc passes |
+| Beamformer input 450 ps, output stream 650 ps, AHB 1.25 ns | in the SDC against the mean clock arrival; output pins met in the flow once the slots sit at the pins | v3 | open: not yet timed by sign-off |
+| Full scan, eight chains, scan shift at 200 MHz | seven `clk` chains of 1,022 to 1,023 flops, one `hclk` chain of 223, all 7,379 flops; shift simulation passes on the trial clock-tree netlist | v3 floorplan check, own checks | chains checked; shift simulation not yet run on v3 |
+| Outline twice as wide as tall | die 309.96 x 154.98 um | v3 | met |
+| Starting utilization 54% | 52.5% effective at the floorplan, 56.1% after global routing with repair and hold buffers | v3 | met at the floorplan |
+| Pin edges (input west, output east, AHB and clocks north) | every signal pin on its edge | v3 floorplan check | met |
+| Signals on M1 to M7, M8 and M9 for power | routing layers M2 to M7, supply pins on M9 | v3 | set; judged by sign-off once routed |
+| SLVT at most 35% of cells | 23.0% on the trial clock-tree database | own checks | not yet measured on v3 |
 | Static IR drop at most 3% per rail | not run | | open |
-| Register-file read in one cycle | address flop, 28-way select, operand flop in `spc_regfile` | RTL | by construction; no timing check of its own yet |
-| At most 9 cycles from a register-file read to a readable result | 9 cycles in the engine's pipeline | engine unit testbench | by construction; no check of its own yet |
+| Register-file read in one cycle | every operand flop reached from its port's address flops through logic alone | own checks (trial netlist) | met on the trial netlist |
+| At most 9 cycles from a register-file read to a readable result | 9 cycles: write at +7, first landing of the next pass at +9 | own checks (RTL) | met |
 | Block time: 1,800 cycles from 32 entries, 2,000 at 28 | 1,847 cycles at 28 entries | bench | met |
-| About 50,000 cells, 16 to 48 register-file entries | 77,267 cells at 28 entries (smallest size under the 2,048-cycle full-rate bound) | base | over the plan's estimate at every size |
-| Testbench, coverage, mutants | 12 of 12 runs pass; lines and branches over 90%; 27 of 30 mutants and the control draw | bench, mutants | met |
-| Sign-off (`SIGNOFF PASS`) | not run in full | | open |
+| About 50,000 cells, 16 to 48 register-file entries | 77,499 cells from synthesis at 28 entries (77,267 before the stage-A change), 89,783 after the clock tree, hold buffers and repair | v3, base | over the plan's estimate at every size |
+| Testbench, coverage, mutants | 12 of 12 runs pass; lines 99.0%, branches 98.4%; 28 of 30 mutants and 20 of 20 in control logic | bench, mutants | met |
+| Gate-level simulation, equivalence, structure, crossings | pass on the v3 netlist; the comparison with the RTL fails in its random runs | v3 logic | open: `rtl` listed in `signoff/pending` |
+| Sign-off (`SIGNOFF PASS`) | not yet run in full on a routed database | | open |
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 9b7195b (stage A of the multipliers selects after its adders). Later RTL changes need a reason from a report, a review or a failing test. The outline that 54% utilization at 2:1 gives for the synthesised RTL at freeze, 10,021 um2 of cells (every flop counted as its scan flop) and 14,694 um2 of macros, is a die of 309.96 x 154.98 um (48,038 um2) with a core of 305.64 x 150.66 um (46,048 um2), as the floorplan script of run v3 derived it.
 
 ## Open items and known weaknesses
 
-- Not signed off: clock tree, routing, GDS, hand-off views and the full `signoff` run have not been run. The outline, which joins the limits at RTL freeze, is not frozen yet.
-- Timing at placement: the multipliers' stage-A coefficient adders (a high-fanout pass select ahead of an adder that ABC maps as a ripple) limit global placement at -90.5 ps, and the output stream's data pins miss by 12.8 ps after repair (`runs/placement.rst`).
-- Three mutants survive (27 of 30 caught): `waiting_maximum` cleared on accept in the engine control (most likely equivalent, the proof did not finish), bit 3 of one lane's magnitude in the block maximum (it matters only when every magnitude of a pass is below 16 and that lane alone holds the largest), and the reset term of the working SRAMs' read enable (a read during reset changes no output).
+- Not signed off. Run v3 reached global routing with setup met in the flow, and its detailed routing was running when this state was recorded; the routed and filled database, its GDS, the hand-off views and the full `signoff` run on them are the next step (`make signoff`). Until then sign-off's timing, layout, deck, power and IR checks have not judged this design.
+- `rtl` fails in its random runs on the v3 netlist: 98 differences on bank 3's SRAM address pins in cycle 0, while the proof covers every output, every macro input and all but nine registers. The cause is not yet shown (`runs/v3.rst`, `signoff/pending`).
+- Hold repair adds about 12,000 buffers, most on scan hops, where a flop's `QN` to the next `SI` is shorter than the scan flop's hold time plus uncertainty and the 20 ps margin wherever the two flops hang on different leaves (`runs/clock_tree.rst`). Chains stitched by clock-tree leaf would need far fewer.
+- The flow leaves `scan_en` free so that its tree and the shift paths' hold are built, and treats its paths into the `hclk` chain as false, since their input delay already counts the mean `clk` arrival. Sign-off holds `scan_en` in both modes and never sees that exception.
+- The power and IR checks take the typical corner, which is sign-off's default; the specification's SS corner would give about seven times the leakage.
+- Two mutants survive (28 of 30 caught), both shown by reasoning to change no port behaviour: `waiting_maximum` cleared on accept, and the reset term of a working SRAM's read enable (`runs/first_function_runs.rst`).
 - The transform passes and the spectrum multiply can never overflow 16 bits, so their saturation logic never acts and the saturation case exercises only the output conversion and the downconverter.
-- The four-state reset simulation passes and fails when the core reset never asserts, but Icarus takes the else branch of an unknown condition, so a lost reset on a flop whose next value is known anyway goes unseen. Gate-level simulation and the scan shift simulation have not been run.
-- No top-level case aborts an active first stage; the abort is exercised only by the engine's unit testbench.
-- The twelve testbench runs take about 40 s on an idle machine and over a minute on a busy one, at the limit of the 40 s that keeps gate-level and mutant runs quick.
+- The four-state reset simulation passes and fails when the core reset never asserts, but Icarus takes the else branch of an unknown condition, so a lost reset on a flop whose next value is known anyway goes unseen.
+- The own checks have limits of their own (`runs/own_checks.rst`): the clock-tree check reports skew and insertion delay but has no limit to hold them to, the register-file check covers the engine's read ports and not the drain's, and the scan simulation is zero-delay and two-state. They have run on the trial databases, not yet on v3's final one.
+- The overrun case checks the abort of an active first stage only as a second step of DROPPED_BLOCKS, since the model does not predict the abort word by word.
+- The twelve testbench runs take 27 to 67 s depending on the machine's load, against the 40 s that keeps gate-level and mutant runs quick.
 - A rejected copy (H or Lp out of range) also leaves ENABLE unchanged, and DROPPED_SAMPLES counts samples that arrive while the core is disabled; both are specified in `doc/interface.rst`.
+- The hand-off GDS has empty SRAM cells, since the kit's fakeram macros ship no layout, and both timing models use the SRAMs' typical-only timing with the SDC's derates inside them.
 
 ## Repository
 
@@ -49,13 +61,14 @@ Figures name the run that made them (`runs/runs.rst`). "bench" is `signoff run -
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file (`salalah_pc` is the top, `spc_pkg` holds `RF_ENTRIES`) |
 | `macros/` | behavioural models of the four SRAM macros |
-| `tb/` | the self-checking top-level testbench (`salalah_pc_tb`), the four-state reset check in `tb/reset/` and unit testbenches in `tb/unit/` |
+| `tb/` | the self-checking top-level testbench (`salalah_pc_tb`), the four-state reset check in `tb/reset/`, the scan shift testbench in `tb/scan/` and unit testbenches in `tb/unit/` |
 | `model/` | the bit-exact reference model (Python and NumPy), its checks and the case generator |
 | `tests/cases/` | the testbench's vectors, written by `model/generate_cases.py` |
-| `flow/` | constraints (`flow/sdc/`), the OpenROAD-flow-scripts configuration and the floorplan, pin, power-grid, scan and clock hooks |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `flow/` | constraints (`flow/sdc/`), the OpenROAD-flow-scripts configuration and the floorplan, pin, power-grid, scan, placement and clock-tree hooks |
+| `mk/` | make targets of the own checks, the scan shift simulation and the hand-off views |
+| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `scripts/` | the project's own checks and generators |
-| `runs/` | the run table, run records and layout pictures |
+| `runs/` | the run table, run records, report excerpts and layout pictures |
 | `doc/` | specification, interface, review results |
 
 ## Tools
@@ -68,4 +81,4 @@ The project needs the installed `signoff` command, which is its sign-off (only `
 
 It runs the model's checks, regenerates the cases and fails if they differ from the committed ones, checks that the documents parse, runs the four-state reset simulation, runs `signoff` on lock, design, bench, coverage and mutants, takes the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), runs `signoff run --early` on the placed database, and holds the placed design to the floorplan and scan targets.
 
-Other targets: `make cases`, `make bench`, `make mutants`, `make reset-check`, `make cells` (cells by unit, `RF=N` for another size), and the flow stages `make synth`, `make floorplan`, `make place`, `make cts`, `make route`. A stage reruns when the content of its inputs changes.
+`make signoff` rebuilds everything from a clean checkout to the GDS, writes the hand-off views and runs the full `signoff` run and the project's own checks. The flow to GDS takes about three hours on eight threads. Other targets: `make final` (flow to the routed, filled database and GDS), `make views` (GDS, LEF, SS and FF Liberty each written in a session of its own from an SDC without `set_driving_cell`, netlist, SPEF, SDC in `build/views/`), `make own-checks` (utilization, SLVT share, clock skew and insertion delay, the one-cycle register-file read, the nine-cycle loop), `make scan-check` (shift through every chain on the final netlist), `make cases`, `make bench`, `make mutants`, `make reset-check`, `make cells`, and the stages `make synth`, `make floorplan`, `make place`, `make cts`, `make route`. A stage reruns when the content of its inputs changes.
