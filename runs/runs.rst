@@ -69,13 +69,13 @@ until a stage reports them. Area is the standard-cell area after the stage
 
    * - v3
      - 9b7195b (flow of b8adcaf, slots at the pins)
-     - global routing; detailed routing running at the time of this record
+     - global routing; detailed routing in its second pass when stopped
      - -6.5 after the tree, +0.1 after global routing (flow SDC, both on
        ``scan_en`` paths that sign-off holds)
      - 0 after global routing
      - +5.7 ps after global routing
      - 0 at global routing
-     -
+     - 31,012 router violations after the first pass
      - 11,147
      - `Run v3 <v3.rst>`_
 

@@ -8,7 +8,7 @@ The picture shows run v3 after the clock tree and global routing: standard cells
 
 ## Status
 
-The block is **not signed off**. The full-size design has been taken from RTL through scan, the clock tree and global routing with setup met in the flow (run v3), and sign-off's function and logic checks have run on that netlist. Detailed routing, fill, the GDS and the full `signoff` run on them are not done yet. Every check that has failed stands in `signoff/pending`, and the table below gives each target against its measured result.
+The block is **not signed off**. The full-size design has been taken from RTL through scan, the clock tree and global routing with setup met in the flow (run v3), and sign-off's function and logic checks and the project's own checks have run on that netlist. Detailed routing did not converge in the time it had, so fill, the GDS and the full `signoff` run on them are not done yet. Every check that has failed stands in `signoff/pending`, and the table below gives each target against its measured result.
 
 The block is one flat level with no hardened partitions, so there is no hierarchy to time flat: sign-off's timing of the routed layout is the whole timing of the block.
 
@@ -20,14 +20,15 @@ Figures name the run that made them (`runs/runs.rst`). "bench" is `signoff run -
 | Fabric clock 400 MHz, asynchronous | met in the flow | v3 | open: as above |
 | Setup uncertainty 30 ps core, 75 ps fabric, hold 10 ps | in the SDC of both modes; the flow repairs hold with 20 ps more | `flow/sdc/salalah_pc.sdc` | set; `signoff --early` sdc passes |
 | Beamformer input 450 ps, output stream 650 ps, AHB 1.25 ns | in the SDC against the mean clock arrival; output pins met in the flow once the slots sit at the pins | v3 | open: not yet timed by sign-off |
-| Full scan, eight chains, scan shift at 200 MHz | seven `clk` chains of 1,022 to 1,023 flops, one `hclk` chain of 223, all 7,379 flops; shift simulation passes on the trial clock-tree netlist | v3 floorplan check, own checks | chains checked; shift simulation not yet run on v3 |
+| Full scan, eight chains, scan shift at 200 MHz | seven `clk` chains of 1,022 to 1,023 flops, one `hclk` chain of 223, all 7,379 flops; every chain shifts a random pattern through on the netlist | v3 floorplan check, own checks | met in zero-delay simulation; shift timing not yet judged by sign-off |
 | Outline twice as wide as tall | die 309.96 x 154.98 um | v3 | met |
+| Clock skew and insertion delay (own check, no limit given) | `clk` registers 383 to 464 ps at the slow corner (skew 81 ps), SRAM clock pins 3 to 59 ps after the register mean; `hclk` skew 13 ps | v3, own checks | reported |
 | Starting utilization 54% | 52.5% effective at the floorplan, 56.1% after global routing with repair and hold buffers | v3 | met at the floorplan |
 | Pin edges (input west, output east, AHB and clocks north) | every signal pin on its edge | v3 floorplan check | met |
 | Signals on M1 to M7, M8 and M9 for power | routing layers M2 to M7, supply pins on M9 | v3 | set; judged by sign-off once routed |
-| SLVT at most 35% of cells | 23.0% on the trial clock-tree database | own checks | not yet measured on v3 |
+| SLVT at most 35% of cells | 23.7% (21,270 of 89,783) after global routing | v3, own checks | met |
 | Static IR drop at most 3% per rail | not run | | open |
-| Register-file read in one cycle | every operand flop reached from its port's address flops through logic alone | own checks (trial netlist) | met on the trial netlist |
+| Register-file read in one cycle | each of the 144 operand flops is one register stage from its port's 5 address flops | v3, own checks | met structurally; its timing not yet judged by sign-off |
 | At most 9 cycles from a register-file read to a readable result | 9 cycles: write at +7, first landing of the next pass at +9 | own checks (RTL) | met |
 | Block time: 1,800 cycles from 32 entries, 2,000 at 28 | 1,847 cycles at 28 entries | bench | met |
 | About 50,000 cells, 16 to 48 register-file entries | 77,499 cells from synthesis at 28 entries (77,267 before the stage-A change), 89,783 after the clock tree, hold buffers and repair | v3, base | over the plan's estimate at every size |
@@ -41,7 +42,8 @@ The RTL is frozen at commit 9b7195b (stage A of the multipliers selects after it
 
 ## Open items and known weaknesses
 
-- Not signed off. Run v3 reached global routing with setup met in the flow, and its detailed routing was running when this state was recorded; the routed and filled database, its GDS, the hand-off views and the full `signoff` run on them are the next step (`make signoff`). Until then sign-off's timing, layout, deck, power and IR checks have not judged this design.
+- Not signed off. Run v3 reached global routing with setup met in the flow, but its detailed routing took 50 minutes for the first pass, ended it with 31,012 violations (mostly end-of-line keep-out, shorts and spacing on M2 and M3) and had not finished its second pass when work stopped. The routed and filled database, its GDS, the hand-off views and the full `signoff` run on them are the next step (`make signoff`). Until then sign-off's timing, layout, deck, power and IR checks have not judged this design.
+- Routability: the placement packs the logic at its density target and leaves two corners empty, and hold repair adds about 12,000 buffers. Spreading the cells, stitching the chains by clock-tree leaf and keeping M2 freer in global routing come before the next detailed route (`runs/v3.rst`).
 - `rtl` fails in its random runs on the v3 netlist: 98 differences on bank 3's SRAM address pins in cycle 0, while the proof covers every output, every macro input and all but nine registers. The cause is not yet shown (`runs/v3.rst`, `signoff/pending`).
 - Hold repair adds about 12,000 buffers, most on scan hops, where a flop's `QN` to the next `SI` is shorter than the scan flop's hold time plus uncertainty and the 20 ps margin wherever the two flops hang on different leaves (`runs/clock_tree.rst`). Chains stitched by clock-tree leaf would need far fewer.
 - The flow leaves `scan_en` free so that its tree and the shift paths' hold are built, and treats its paths into the `hclk` chain as false, since their input delay already counts the mean `clk` arrival. Sign-off holds `scan_en` in both modes and never sees that exception.
@@ -49,7 +51,7 @@ The RTL is frozen at commit 9b7195b (stage A of the multipliers selects after it
 - Two mutants survive (28 of 30 caught), both shown by reasoning to change no port behaviour: `waiting_maximum` cleared on accept, and the reset term of a working SRAM's read enable (`runs/first_function_runs.rst`).
 - The transform passes and the spectrum multiply can never overflow 16 bits, so their saturation logic never acts and the saturation case exercises only the output conversion and the downconverter.
 - The four-state reset simulation passes and fails when the core reset never asserts, but Icarus takes the else branch of an unknown condition, so a lost reset on a flop whose next value is known anyway goes unseen.
-- The own checks have limits of their own (`runs/own_checks.rst`): the clock-tree check reports skew and insertion delay but has no limit to hold them to, the register-file check covers the engine's read ports and not the drain's, and the scan simulation is zero-delay and two-state. They have run on the trial databases, not yet on v3's final one.
+- The own checks have limits of their own (`runs/own_checks.rst`): the clock-tree check reports skew and insertion delay but has no limit to hold them to, the register-file check covers the engine's read ports and not the drain's, and the scan simulation is zero-delay and two-state. They have run on v3's globally routed database, not on a final one.
 - The overrun case checks the abort of an active first stage only as a second step of DROPPED_BLOCKS, since the model does not predict the abort word by word.
 - The twelve testbench runs take 27 to 67 s depending on the machine's load, against the 40 s that keeps gate-level and mutant runs quick.
 - A rejected copy (H or Lp out of range) also leaves ENABLE unchanged, and DROPPED_SAMPLES counts samples that arrive while the core is disabled; both are specified in `doc/interface.rst`.
