@@ -59,8 +59,11 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # Placement
 # The routability loop doubled the placement time without reaching its own
-# target, so congestion is judged at global routing instead.
-export PLACE_DENSITY = 0.62
+# target, so congestion is judged at global routing instead. At a density of
+# 0.62 (run v3) the logic packed into the middle of the core, left its
+# north-west and south-east corners empty, and detailed routing met 31,012
+# violations on M2 and M3 in its first pass. 0.56 spreads it over the core.
+export PLACE_DENSITY = 0.56
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
@@ -74,15 +77,24 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 
 # Port budgets count from the mean clock arrival, so timing repair waits for
 # post_cts.tcl, which reads the constraints again once the tree is built.
-# Hold is repaired with 20 ps to spare for the extracted parasitics.
+# Hold is repaired with 10 ps to spare for the extracted parasitics. At 20 ps
+# (run v3) hold repair added about 12,000 buffers, most on scan hops, and
+# crowded M2 around the flops; post_cts.tcl also lets hold repair use the
+# library's hold buffers (HB*), which the platform's list bars.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export PROJECT_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
+# pre_global_route.tcl lowers the global router's capacity on M2 and M3,
+# which carry the cells' pin access, so that global routes climb to M4 to M7.
+# The router stops after 32 iterations, so that a run that does not converge
+# still ends with a routed database and its violations listed.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export DETAILED_ROUTE_END_ITERATION = 32
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl

@@ -1,6 +1,6 @@
 # Implementation flow, OpenROAD-flow-scripts on ASAP7
 
-FLOW_VARIANT ?= v3
+FLOW_VARIANT ?= v4
 DESIGN_JSON ?= design.json
 FLOW_WORK := build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/salalah_pc/$(FLOW_VARIANT)
@@ -76,8 +76,10 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place.hash
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.hash
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
 
+# Detailed routing runs alone, on twelve threads, pinned so that it repeats
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.hash
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	$(ORFS) NUM_CORES=12 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.hash
 	$(ORFS) do-finish do-gds

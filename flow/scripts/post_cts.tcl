@@ -72,6 +72,17 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Setup first, then hold. Hold repair may also use the library's hold
+# buffers (HB1xp67 to HB4xp67), which give more delay for their area than a
+# BUFx2 on a short scan hop; the platform's list bars every *xp* cell, so
+# they are freed for this one repair and barred again after it.
+repair_timing_helper -setup
+set hold_buffers [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+if {[llength $hold_buffers] == 0} {
+  error "no hold buffer cells HB*xp67 in the loaded libraries"
+}
+unset_dont_use $hold_buffers
+repair_timing_helper -hold
+set_dont_use $hold_buffers
 detailed_placement
 check_placement -verbose

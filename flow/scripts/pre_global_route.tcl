@@ -1,0 +1,10 @@
+# Before global routing
+# The floorplan gives every layer the platform's capacity adjustment of 0.25.
+# In run v3 global routing used M2 at 30% and M3 at 28%, M5 to M7 at under
+# 11%, and detailed routing then met most of its violations on M2 and M3
+# around cell pins. Less global capacity on M2 and M3 leaves them to pin
+# access and short hops and sends the longer routes up.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M7 0.15
