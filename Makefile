@@ -50,4 +50,4 @@ reset-check:
 	scripts/reset_x_check.sh
 
 # CI
-test: model-test cases-check docs-check reset-check bench mutants place early check-floorplan
+test: model-test cases-check docs-check reset-check check-constant-registers bench mutants place early check-floorplan
