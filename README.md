@@ -2,9 +2,9 @@
 
 Salalah-PC is the eight-beam pulse compressor of a dual-polarization weather-radar SoC, built as one flat ASAP7 hard macro. It takes the digital beamformer's eight beams of 16-bit I/Q, splits each beam into a short-pulse and a long-pulse channel with a quarter-rate downconverter and a 15-tap halfband decimator, and compresses both by fast convolution: overlap-save blocks, a 512-point radix-4 FFT, a spectrum multiply and the inverse FFT, with block floating point and round-half-to-even saturation at every narrowing. It then fills the long pulse's blind range from the short channel and streams one range line per beam to the moment estimator. The core runs at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros, and the registers sit on a 400 MHz AHB-Lite port. `doc/specification.rst` is the specification, `doc/interface.rst` the behaviour at the ports and registers, and `doc/design_review.rst` the review results.
 
-![Layout after global routing](runs/v3_placed.png)
+![Routed layout of run v4](runs/v4_routed.png)
 
-The picture shows run v3 after the clock tree and global routing: standard cells in blue and the SRAM macros in red. The history SRAM sits in the south-west corner, the four buffer banks and the spectrum store along the south edge, and the two working SRAMs north of the banks beside the register file. The output stage is the dense strip at the north end of the east edge, where the stream pins are.
+The picture shows run v4's final, routed and filled layout (`scripts/layout_picture.py` on its DEF): the SRAM macros in red, the wires of M4 (orange), M5 (purple), M6 (green) and M7 (blue) over the standard cells, which they hide, the supply grid's M6 and M7 straps in the same colours and the M9 straps outlined in grey (M8 is not drawn). The history SRAM sits in the south-west corner, the four buffer banks and the spectrum store along the south edge with M5 and M6 wires passing over them, and the two working SRAMs north of the banks beside the register file. The output stage is at the north end of the east edge, where the stream pins are. Run v3's placement is in `runs/v3_placed.png`.
 
 ## Status
 
@@ -43,9 +43,9 @@ The RTL is frozen at commit 9b7195b (stage A of the multipliers selects after it
 ## Open items and known weaknesses
 
 - Not signed off. Run v3 reached global routing with setup met in the flow, but its detailed routing took 50 minutes for the first pass, ended it with 31,012 violations (mostly end-of-line keep-out, shorts and spacing on M2 and M3) and had not finished its second pass when work stopped. The routed and filled database, its GDS, the hand-off views and the full `signoff` run on them are the next step (`make signoff`). Until then sign-off's timing, layout, deck, power and IR checks have not judged this design.
-- Routability: the placement packs the logic at its density target and leaves two corners empty, and hold repair adds about 12,000 buffers. Spreading the cells, stitching the chains by clock-tree leaf and keeping M2 freer in global routing come before the next detailed route (`runs/v3.rst`).
-- `rtl` fails in its random runs on the v3 netlist: 98 differences on bank 3's SRAM address pins in cycle 0, while the proof covers every output, every macro input and all but nine registers. The cause is not yet shown (`runs/v3.rst`, `signoff/pending`).
-- Hold repair adds about 12,000 buffers, most on scan hops, where a flop's `QN` to the next `SI` is shorter than the scan flop's hold time plus uncertainty and the 20 ps margin wherever the two flops hang on different leaves (`runs/clock_tree.rst`). Chains stitched by clock-tree leaf would need far fewer.
+- Hold buffers: run v4 repairs hold with a 10 ps margin (20 ps before) and lets that repair use the library's hold buffers, which the platform's cell list bars elsewhere. It added 2,801 after the tree and 613 after global routing, against about 12,000 in v3; most sit on scan hops, where a flop's `QN` to the next `SI` is shorter than the scan flop's hold time plus uncertainty wherever the two flops hang on different leaves. Chains stitched by clock-tree leaf would need fewer still; that was not tried.
+- The placement at a density of 0.56 still leaves the south-east and north-west corners of the core nearly empty (`runs/v4.rst`).
+- `rtl` fails in its random runs (98 differences, the five named on bank 3's SRAM address pins in cycle 0) while its proof covers every output, every macro input and all but nine registers. Eight of the nine load only a constant in the RTL and synthesis keeps them as constants, so the RTL copy is unknown until its first load, which the check's own rules say matches either value; the random runs start it at random instead. This is listed as a tool limit in `signoff/pending`, and `make check-constant-registers` (in `make test`) stands in for it. That those start values cause all 98 differences is reasoning, since the report names five; the ninth undecided register (`u_scheduler.blocks_dropped[1]`) rests on the random runs alone.
 - The flow leaves `scan_en` free so that its tree and the shift paths' hold are built, and treats its paths into the `hclk` chain as false, since their input delay already counts the mean `clk` arrival. Sign-off holds `scan_en` in both modes and never sees that exception.
 - The power and IR checks take the typical corner, which is sign-off's default; the specification's SS corner would give about seven times the leakage.
 - Two mutants survive (28 of 30 caught), both shown by reasoning to change no port behaviour: `waiting_maximum` cleared on accept, and the reset term of a working SRAM's read enable (`runs/first_function_runs.rst`).
