@@ -89,3 +89,18 @@ the reset check, lock, design, bench, coverage and mutants, the flow through
 global placement with its checks, the early sign-off run (lock, placement,
 exceptions, constrained and sdc passed in both modes) and the floorplan and
 scan check. Synthesis took about 8 minutes of it and global placement about 9.
+
+   * - v4
+     - 9b7195b (flow of 72ecd21: density 0.56, hold margin 10 ps with hold
+       buffers, lower M2 and M3 global capacity)
+     - final database and GDS; full sign-off run
+     - -14.7 after the tree (``scan_en`` only), +0.05 after global routing;
+       sign-off on the extracted layout: setup met in both modes at SS, TT
+       and FF
+     - 0 at sign-off
+     - 2,801 hold buffers at the tree and 613 at global routing; sign-off:
+       one endpoint at -0.47 ps (FF)
+     - 0 at global routing
+     - 0 router violations after 7 passes
+     - 10,613
+     - `Run v4 <v4.rst>`_

@@ -54,8 +54,8 @@ the flow SDC (``scan_en`` free), both corners loaded and placement
 parasitics:
 
 * setup: -14.7 ps, at ``u_engine/u_datapath_gate/u_icg/SE``, a ``scan_en``
-  path that sign-off holds by case analysis; the two other endpoints left
-  failing sum to -16.1 ps;
+  path that sign-off holds by case analysis; repair left two endpoints
+  failing, with -16.1 ps of endpoint TNS;
 * hold: 3,323 endpoints below the 10 ps margin before repair, most on scan
   hops (worst -64.6 ps at a scan ``SI``); repair added 2,801 hold buffers,
   almost all ``HB4xp67``, against about 12,000 ``BUFx2`` in v3, and left one
@@ -144,3 +144,131 @@ stage, 33.2 GB peak) and ended with no violation, 552,149 um of wire (M2
 94,698, M3 165,864, M4 145,377, M5 78,421, M6 58,712, M7 9,073; nothing on
 M1, M8 or M9) and 833,108 vias. ``check_antennas`` found no violation, so no
 diode was inserted.
+
+Final database, GDS and hand-off views
+--------------------------------------
+
+Fill, the final report and the GDS merge took 9 minutes (``6_1_fill``,
+``6_report``, ``6_1_merge``). ``make views`` then wrote the LEF, netlist,
+both SPEF files, the SS and FF Liberty (each in a session of its own, from the
+SDC without ``set_driving_cell``) and the SDC to ``build/views``; these are
+build results and are not committed. The routed picture in the README is
+``runs/v4_routed.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/salalah_pc.toml --record --out build/signoff/full -j
+10`` on the final database and GDS took 33 minutes and ended
+``SIGNOFF FAIL``: 24 checks passed, ``ir``, ``slack`` and ``electrical``
+failed, ``rtl`` is open on its pending row, and ``frozen``, ``antenna`` (the
+kit has no antenna rules), ``rebuilt``, ``levels``, ``faults`` and
+``record`` (written, not compared) had nothing to judge. Its figures are in
+``runs/signoff.csv``::
+
+    PASS  lock, placement, design, size, structure, bench, coverage, grid,
+          equiv, parasitics, corners, crossings, lvs, exceptions,
+          constrained, clocks, sdc, macros, power, gatesim, routing,
+          mutants, drc, goals
+    FAIL  electrical   slew/func|shift/SS|TT|FF: 643 pins over at SS; worst
+                       u_engine/u_regfile/_08798_/A2 1.029 ns (at most 0.32)
+    FAIL  slack        hold/func/FF and hold/shift/FF: -0.000469 ns,
+                       u_engine/slot_data_6[24]$_DFF_P_/QN to
+                       u_engine/g_work[0].u_work/u_macro/wdata_in[24];
+                       1 of 16419 endpoints
+    FAIL  ir           drop/VSS 4.5343 % (at most 3), drop/VDD 3.5881 %,
+                       both at u_engine/g_work[0].u_work/u_macro
+    OPEN  rtl          random: 97 differences in 64 random runs
+    figures: setup_slack_ns=0.006188 hold_slack_ns=-0.000469
+             power_mw=81.633 cell_area_um2=10613 wire_length_um=5.5215e+05
+
+``drc`` ran the kit's deck on 100 of the die's 496 windows (sign-off's
+sample) and passed; 39,543 markers in 18 rules that stock blocks also break
+were not judged by it. ``lvs`` traced the GDS's metal and vias to the cells'
+pins, since the kit has no LVS deck. ``clocks`` passed, so the registers at
+the ports lie near the mean clock arrival.
+
+Worst paths by mode
+~~~~~~~~~~~~~~~~~~~
+
+From sign-off's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` (slack in
+ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup
+     - Worst hold
+   * - func, SS
+     - +0.0062, ``u_engine/u_regfile/read_data[2]`` to
+       ``u_engine/u_butterfly/result_real[8]``
+     - +0.0059, ``u_output/slot_b[3]`` to
+       ``u_output/g_fifo_entry[3].stored_beat[39]``
+   * - func, FF
+     - +0.1529, ``u_output/g_ready_copy[3].ready_flop`` to ``out_data[25]``
+     - -0.0005, ``u_engine/slot_data_6[24]`` to working SRAM 0's
+       ``wdata_in[24]``
+   * - shift, SS
+     - +2.6964, ``scan_in[4]`` to ``u_osb/read_beam[1]``
+     - +0.0059, as in func
+   * - shift, FF
+     - +2.8071, ``scan_in[0]`` to ``u_ddc/older[25]``
+     - -0.0005, as in func
+
+Setup is met at every corner in both modes on the extracted layout, 6.2 ps
+to spare at SS, where the flow saw 0.05 ps at global routing.
+
+The misses
+~~~~~~~~~~
+
+* Slew: 21 nets carry the 643 pins. Sixteen are the register file's write
+  selects, each a single x1 gate (``NAND2x1``, ``AND3x1``, ``OR3x1`` and the
+  like) driving 36 to 40 loads spread over about 45 x 50 um; one is a
+  ``BUFx10`` from placement repair with 110 loads. ``_02085_`` carries 46 fF
+  of extracted wire and 11 to 19 fF of pins. The flow's ``repair_design``
+  at global routing, with its estimated parasitics, found only 6 slew
+  violations, so its estimate falls short of extraction on such nets; an
+  OpenSTA session on the final database with the flow's SPEF also reports 643
+  pins over. Why the estimate falls short was not examined further.
+* Hold: one endpoint, 0.47 ps short at FF. The flow repaired hold to its
+  10 ps margin with global-route parasitics; extraction took the rest.
+* IR drop: both rails fail at working SRAM 0, in the middle of the core. The
+  grid and its feed points are those of the first floorplan; the cause has
+  not been analysed.
+
+Each stands in ``signoff/pending``. The first two are for an ECO on the
+routed database (``repair_design`` and a hold buffer with the extracted
+parasitics, then an incremental route), and the flow should repair slew
+with a margin; none of these has been run.
+
+Own checks on the final database
+--------------------------------
+
+``make own-checks`` and ``make scan-check`` on ``6_final.odb`` all pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Utilization
+     - 55.0%: cells 10,613.1 um\ :sup:`2` (81,088 cells), macros
+       14,694.4 um\ :sup:`2`, core 46,047.7 um\ :sup:`2`
+   * - SLVT share
+     - 26.2% (21,241 of 81,088)
+   * - Clock tree, slow corner
+     - ``clk`` registers 401.8 / 430.2 / 501.9 ps (min, mean, max), skew
+       100.1 ps, 635 tree buffers; SRAM clock pins -11.0 to +37.3 ps from
+       the register mean; ``hclk`` skew 14.8 ps
+   * - Clock tree, fast corner
+     - ``clk`` registers 253.3 / 282.7 / 331.9 ps, skew 78.6 ps; SRAM clock
+       pins -9.5 to +28.8 ps from the mean; ``hclk`` skew 17.6 ps
+   * - Register-file read
+     - each of the 144 operand flops is one register stage from the 5
+       address flops of its port
+   * - Nine-cycle loop (RTL)
+     - 30 pass changes at 9 cycles
+   * - Scan shift
+     - ``SCAN SHIFT PASS: 8 chains, 7379 flops, 2110 cycles of each clock``
+       (also on the globally routed database)
