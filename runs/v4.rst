@@ -233,9 +233,14 @@ The misses
   pins over. Why the estimate falls short was not examined further.
 * Hold: one endpoint, 0.47 ps short at FF. The flow repaired hold to its
   10 ps margin with global-route parasitics; extraction took the rest.
-* IR drop: both rails fail at working SRAM 0, in the middle of the core. The
-  grid and its feed points are those of the first floorplan; the cause has
-  not been analysed.
+* IR drop: both rails fail at working SRAM 0, in the middle of the core.
+  Sign-off's ``ir/VSS.voltage.csv`` puts the worst nodes at the two working
+  SRAMs' supply pins (31.7 and 29.8 mV on VSS, at x = 106.0 and 145.1 um,
+  y = 122.4 um) and then at clock buffers and tap cells of the register file
+  between them (27.9 mV at x = 113.1 um), the densest logic of the core. The
+  grid there is the core's (M5 and M6 at a 5.4 um pitch, M7 and M8 at 20 um,
+  M9 at 40 um) and its feed points are those of the first floorplan; this
+  reading is all that was done, and no change to the grid has been tried.
 
 Each stands in ``signoff/pending``. The first two are for an ECO on the
 routed database (``repair_design`` and a hold buffer with the extracted
