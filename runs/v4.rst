@@ -230,7 +230,16 @@ The misses
   at global routing, with its estimated parasitics, found only 6 slew
   violations, so its estimate falls short of extraction on such nets; an
   OpenSTA session on the final database with the flow's SPEF also reports 643
-  pins over. Why the estimate falls short was not examined further.
+  pins over. The estimate is not the whole cause: in an OpenROAD session on
+  ``4_cts.odb`` with placement parasitics and the slow corner alone,
+  ``report_check_types -max_slew`` showed 586 pins over (903 ps on the
+  write-select loads, 50 to 57 fF on ``_02085_``), and ``repair_design``
+  visited every net and repaired none of them; with ``set_max_transition
+  320`` on the design it still repaired none, and with ``set_max_fanout 20``
+  it buffered 866 nets and left 805 pins over. The ASAP7 Liberty gives input
+  pins a 320 ps limit and output pins only the 4,000 ps default, which may be
+  what ``repair_design`` judges; this was not confirmed. These sessions were
+  scratch runs and changed no database.
 * Hold: one endpoint, 0.47 ps short at FF. The flow repaired hold to its
   10 ps margin with global-route parasitics; extraction took the rest.
 * IR drop: both rails fail at working SRAM 0, in the middle of the core.
