@@ -50,7 +50,7 @@ The RTL is frozen at commit 9b7195b (stage A of the multipliers selects after it
 
 ## Open items and known weaknesses
 
-- Not signed off: the slew, hold and IR misses above (`runs/v4.rst`). The slew and hold misses are for an ECO on the routed database (`repair_design` and a hold buffer with the extracted parasitics, then an incremental route), and the flow should repair slew with a margin, since its estimated parasitics at global routing showed only 6 slew violations; none of this has been run. The IR drop at working SRAM 0 has not been analysed.
+- Not signed off: the slew, hold and IR misses above (`runs/v4.rst`). The hold miss is for an ECO on the routed database (a hold buffer with the extracted parasitics, then an incremental route). The slew misses need a repair step of their own: in a scratch session on the tree's database, with placement parasitics, `report_check_types` showed 586 pins over and `repair_design` repaired none of them (`runs/v4.rst`). Neither fix has been run. The IR drop at working SRAM 0 has not been analysed.
 - Hold buffers: run v4 repairs hold with a 10 ps margin (20 ps before) and lets that repair use the library's hold buffers, which the platform's cell list bars elsewhere. It added 2,801 after the tree and 613 after global routing, against about 12,000 in v3; most sit on scan hops, where a flop's `QN` to the next `SI` is shorter than the scan flop's hold time plus uncertainty wherever the two flops hang on different leaves. Chains stitched by clock-tree leaf would need fewer still; that was not tried.
 - The placement at a density of 0.56 still leaves the south-east and north-west corners of the core nearly empty (`runs/v4.rst`).
 - `rtl` fails in its random runs (98 differences, the five named on bank 3's SRAM address pins in cycle 0) while its proof covers every output, every macro input and all but nine registers. Eight of the nine load only a constant in the RTL and synthesis keeps them as constants, so the RTL copy is unknown until its first load, which the check's own rules say matches either value; the random runs start it at random instead. This is listed as a tool limit in `signoff/pending`, and `make check-constant-registers` (in `make test`) stands in for it. That those start values cause all 98 differences is reasoning, since the report names five; the ninth undecided register (`u_scheduler.blocks_dropped[1]`) rests on the random runs alone.
