@@ -81,3 +81,9 @@ value = "min(2600, 1800 + 50 * max(0, 32 - bench_rf_entries))"
 figure = "block_cycles_margin"
 value = "block_cycles_allowed - bench_block_cycles"
 min = 0
+
+# outline at RTL freeze: 54% starting utilization, twice as wide as tall,
+# die 309.96 x 154.98 um (48,038 um2); the rest is site-grid rounding
+[[goal]]
+figure = "die_area_um2"
+max = 48100
