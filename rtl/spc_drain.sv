@@ -78,7 +78,9 @@ module spc_drain
   end
 
   always_ff @(posedge clk) begin
-    if (maximum_done) begin
+    if (reset) begin
+      drain_max <= 17'd0;
+    end else if (maximum_done) begin
       drain_max <= maximum;
     end
   end

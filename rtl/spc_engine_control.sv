@@ -109,12 +109,23 @@ module spc_engine_control
   assign accept = blk_valid & blk_ready;
   assign block_start = accept;
 
+  // Some bits of these three load only constants, and synthesis keeps them
+  // as constants: the reset gives the RTL the same value before the first block.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      fs_beam <= blk_beam;
+    if (reset) begin
+      fs_slots <= 12'd0;
+      fs_zero <= 4'd0;
+      drain_first <= 9'd0;
+    end else if (accept) begin
       fs_slots <= blk_slots;
       fs_zero <= blk_zero;
       drain_first <= blk_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      fs_beam <= blk_beam;
       drain_count <= blk_count;
       drain_info <= blk_info;
       filter <= blk_filter;

@@ -134,8 +134,15 @@ module spc_osb (
   end
 
   always_ff @(posedge clk) begin
+    if (reset) begin
+      read_zero <= 4'd0;
+    end else begin
+      read_zero <= fs_zero;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     read_beam <= fs_beam;
-    read_zero <= fs_zero;
     for (int quarter = 0; quarter < 4; quarter++) begin
       read_bank[quarter] <= slot_bank(fs_slots[3 * quarter +: 3]);
     end

@@ -83,8 +83,15 @@ module spc_output
   );
 
   always_ff @(posedge start_clk) begin
+    if (reset) begin
+      start_max <= 17'd0;
+    end else begin
+      start_max <= drain_max;
+    end
+  end
+
+  always_ff @(posedge start_clk) begin
     start_exponent <= drain_exponent;
-    start_max <= drain_max;
     start_spec_sat <= drain_spec_sat;
     start_info <= drain_info[46:0];
   end
