@@ -1,6 +1,6 @@
 # Implementation flow, OpenROAD-flow-scripts on ASAP7
 
-FLOW_VARIANT ?= v4
+FLOW_VARIANT ?= v5
 DESIGN_JSON ?= design.json
 FLOW_WORK := build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/salalah_pc/$(FLOW_VARIANT)
@@ -18,7 +18,8 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # project file that those settings name (include folders too), and of the
 # stage's input results, and is rewritten only when that hash changes.
 # design.json counts through VERILOG_FILES alone, so that an edit to its other
-# keys, such as the testbench's, reruns nothing.
+# keys, such as the testbench's, reruns nothing. Scripts that a hook sources
+# are named with the stage's results.
 CONFIG_VARIABLES := $(filter-out DESIGN_JSON READ_DESIGN_JSON,$(shell sed -nE 's/^(override )?(export )?([A-Z0-9_]+) *[:?]?=.*/\3/p' flow/config.mk)) SIGNOFF_MODE
 stage_settings = $(filter-out $(shell $(FLOW_HOME)/scripts/non_stage_variables.py $(1)),$(CONFIG_VARIABLES))
 
@@ -51,7 +52,10 @@ $(FLOW_STAMPS)/cts.hash: $(FLOW_RESULTS)/3_3_place_gp.odb FORCE
 	$(call stage_stamp,place cts,$(FLOW_RESULTS)/3_3_place_gp.odb)
 
 $(FLOW_STAMPS)/route.hash: $(FLOW_RESULTS)/4_cts.odb FORCE
-	$(call stage_stamp,grt route,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc)
+	$(call stage_stamp,grt route,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(CURDIR)/flow/scripts/repair_slew.tcl)
+
+$(FLOW_STAMPS)/eco.hash: $(FLOW_RESULTS)/5_2_route.odb FORCE
+	$(call stage_stamp,route,$(FLOW_RESULTS)/5_2_route.odb $(CURDIR)/flow/scripts/eco.tcl $(CURDIR)/flow/scripts/repair_slew.tcl)
 
 $(FLOW_STAMPS)/final.hash: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call stage_stamp,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc)
@@ -77,9 +81,14 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.hash
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
 
 # Detailed routing runs alone, on twelve threads, pinned so that it repeats
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.hash
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/route.hash
 	$(ORFS) do-5_1_grt
-	$(ORFS) NUM_CORES=12 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=12 do-5_2_route
+
+# The timing ECO on the routed database takes the place of the fill step
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.hash
+	$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	$(ORFS) do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.hash
 	$(ORFS) do-finish do-gds

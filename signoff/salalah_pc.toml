@@ -5,12 +5,25 @@ patience = 4
 
 # The flow variant to judge: -D variant=NAME
 [vars]
-variant = "v4"
+variant = "v5"
 
 [files]
 synth = "build/flow/results/asap7/salalah_pc/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/salalah_pc/$variant/6_final.odb"
 gds = "build/flow/results/asap7/salalah_pc/$variant/6_final.gds"
+
+# Committed hand-off views, copied from build/views by make views-commit
+[[rebuilt]]
+committed = "views/salalah_pc.lef"
+built = "build/views/salalah_pc.lef"
+
+[[rebuilt]]
+committed = "views/salalah_pc_ss.lib"
+built = "build/views/salalah_pc_ss.lib"
+
+[[rebuilt]]
+committed = "views/salalah_pc_ff.lib"
+built = "build/views/salalah_pc_ff.lib"
 
 [[mode]]
 name = "func"
@@ -153,29 +166,31 @@ names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "transfers are word-aligned, so haddr[1:0] is not decoded, and htrans[0] only tells SEQ from NONSEQ, which the slave takes alike"
 
 # IR drop feeds
-# Each rail has a bump every 40 um both ways, so each M9 strap gets four feed
-# points on a 40 um pitch, centred on the die. The straps' centres come from
-# the floorplan database (VSS at 12.16 + 40k um, VDD at 32.16 + 40k um).
+# Each rail has a bump every 40 um both ways, VDD's 20 um east of VSS's, and
+# each bump is one feed point on the centre line of an M9 strap of its net.
+# The floorplan database puts those straps at 3.16 + 8k um (VSS) and
+# 7.16 + 8k um (VDD), so the points lie at 11.16 + 40k um and 31.16 + 40k um,
+# in rows at 17.22 + 40k um. They move whenever the M9 offset or pitch does.
 # Power is taken at the typical corner, which is sign-off's rule for the drop.
 # SS at 100 C has about seven times TT's leakage and is the timing corner.
 [power]
 corner = "TT"
 sources.VDD = [
-  ["M9", 32.16, 17.22], ["M9", 32.16, 57.22], ["M9", 32.16, 97.22], ["M9", 32.16, 137.22],
-  ["M9", 72.16, 17.22], ["M9", 72.16, 57.22], ["M9", 72.16, 97.22], ["M9", 72.16, 137.22],
-  ["M9", 112.16, 17.22], ["M9", 112.16, 57.22], ["M9", 112.16, 97.22], ["M9", 112.16, 137.22],
-  ["M9", 152.16, 17.22], ["M9", 152.16, 57.22], ["M9", 152.16, 97.22], ["M9", 152.16, 137.22],
-  ["M9", 192.16, 17.22], ["M9", 192.16, 57.22], ["M9", 192.16, 97.22], ["M9", 192.16, 137.22],
-  ["M9", 232.16, 17.22], ["M9", 232.16, 57.22], ["M9", 232.16, 97.22], ["M9", 232.16, 137.22],
-  ["M9", 272.16, 17.22], ["M9", 272.16, 57.22], ["M9", 272.16, 97.22], ["M9", 272.16, 137.22],
+  ["M9", 31.16, 17.22], ["M9", 31.16, 57.22], ["M9", 31.16, 97.22], ["M9", 31.16, 137.22],
+  ["M9", 71.16, 17.22], ["M9", 71.16, 57.22], ["M9", 71.16, 97.22], ["M9", 71.16, 137.22],
+  ["M9", 111.16, 17.22], ["M9", 111.16, 57.22], ["M9", 111.16, 97.22], ["M9", 111.16, 137.22],
+  ["M9", 151.16, 17.22], ["M9", 151.16, 57.22], ["M9", 151.16, 97.22], ["M9", 151.16, 137.22],
+  ["M9", 191.16, 17.22], ["M9", 191.16, 57.22], ["M9", 191.16, 97.22], ["M9", 191.16, 137.22],
+  ["M9", 231.16, 17.22], ["M9", 231.16, 57.22], ["M9", 231.16, 97.22], ["M9", 231.16, 137.22],
+  ["M9", 271.16, 17.22], ["M9", 271.16, 57.22], ["M9", 271.16, 97.22], ["M9", 271.16, 137.22],
 ]
 sources.VSS = [
-  ["M9", 12.16, 17.22], ["M9", 12.16, 57.22], ["M9", 12.16, 97.22], ["M9", 12.16, 137.22],
-  ["M9", 52.16, 17.22], ["M9", 52.16, 57.22], ["M9", 52.16, 97.22], ["M9", 52.16, 137.22],
-  ["M9", 92.16, 17.22], ["M9", 92.16, 57.22], ["M9", 92.16, 97.22], ["M9", 92.16, 137.22],
-  ["M9", 132.16, 17.22], ["M9", 132.16, 57.22], ["M9", 132.16, 97.22], ["M9", 132.16, 137.22],
-  ["M9", 172.16, 17.22], ["M9", 172.16, 57.22], ["M9", 172.16, 97.22], ["M9", 172.16, 137.22],
-  ["M9", 212.16, 17.22], ["M9", 212.16, 57.22], ["M9", 212.16, 97.22], ["M9", 212.16, 137.22],
-  ["M9", 252.16, 17.22], ["M9", 252.16, 57.22], ["M9", 252.16, 97.22], ["M9", 252.16, 137.22],
-  ["M9", 292.16, 17.22], ["M9", 292.16, 57.22], ["M9", 292.16, 97.22], ["M9", 292.16, 137.22],
+  ["M9", 11.16, 17.22], ["M9", 11.16, 57.22], ["M9", 11.16, 97.22], ["M9", 11.16, 137.22],
+  ["M9", 51.16, 17.22], ["M9", 51.16, 57.22], ["M9", 51.16, 97.22], ["M9", 51.16, 137.22],
+  ["M9", 91.16, 17.22], ["M9", 91.16, 57.22], ["M9", 91.16, 97.22], ["M9", 91.16, 137.22],
+  ["M9", 131.16, 17.22], ["M9", 131.16, 57.22], ["M9", 131.16, 97.22], ["M9", 131.16, 137.22],
+  ["M9", 171.16, 17.22], ["M9", 171.16, 57.22], ["M9", 171.16, 97.22], ["M9", 171.16, 137.22],
+  ["M9", 211.16, 17.22], ["M9", 211.16, 57.22], ["M9", 211.16, 97.22], ["M9", 211.16, 137.22],
+  ["M9", 251.16, 17.22], ["M9", 251.16, 57.22], ["M9", 251.16, 97.22], ["M9", 251.16, 137.22],
+  ["M9", 291.16, 17.22], ["M9", 291.16, 57.22], ["M9", 291.16, 97.22], ["M9", 291.16, 137.22],
 ]

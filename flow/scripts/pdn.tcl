@@ -7,17 +7,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The M9 straps are the block's supply pins. Each net has one every 40 um,
-# VDD and VSS 20 um apart, to match the SoC's bumps for each rail every 40 um.
-# M7 carries only the sparse straps that join M6 to the mesh.
+# Every layer here is about 0.4 ohm a square, so the mesh's resistance comes
+# from how much of each layer it covers. Run v4's grid (M7 and M8 at 20 um,
+# M9 at 40 um, 1.6 um wide) dropped 4.5% around the working SRAMs, most of it
+# in spreading the current from each bump across M8 and M9. M8 and M9 carry
+# nothing else, so each net now has a strap at the widest allowed (1.8 um
+# against a 2 um limit) every 8 um on both. The bump sites, one for each
+# rail every 40 um, lie on these straps. M7 gets a strap every 5.4 um over
+# M5, since signals use little of it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20 -offset 5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20 -offset 5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40 -offset 10
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 2.2 -pitch 8 -offset 1
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 2.2 -pitch 8 -offset 1
 
 # Vias
 # Above M5 the default via arrays break the deck's cut spacing (45 nm on V6

@@ -8,3 +8,11 @@ set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5-M7 0.15
+
+# Slew repair
+# repair_design passes over the register file's write selects, which the
+# timer holds constant, so their own repair runs here before routing.
+estimate_parasitics -placement
+source [file join [file dirname [info script]] repair_slew.tcl]
+detailed_placement
+check_placement -verbose
