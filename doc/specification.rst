@@ -322,6 +322,51 @@ and R5 carry the drain, two points a cycle, while the next block's first stage
 runs on the other ports. Each entry has its own clock gate. A read takes one
 cycle from the address register to the registered operand.
 
+The ports do not all reach every entry, and this departs from the
+requirements, which describe every bit as taking six write sources and feeding
+six 32-way read selects. W0 to W3 write one whole row of four entries a cycle,
+port *j* always into column *j*, so an entry outside the drain queue has one
+write source and no write select, since its clock gate alone decides whether it
+loads. W4, W5, R4 and R5 reach only the drain queue, the top
+8 + (``RF_ENTRIES`` mod 4) entries. A queue bit therefore chooses among three
+sources, and the drain's read selects are 8-way. R0 to R3 read any entry. The
+engine's schedule keeps within these limits (section Transform engine
+implementation).
+
+The reason is the logic that this saves, the write select in front of every
+bit and the fan-in of two full read selects. It also leaves each bit outside
+the queue four read loads instead of six on the one-cycle read path. The table
+compares the two at the built size of 28 entries (1,008 bits, 288 in the
+queue), counting an *n*:1 select as *n* - 1 two-input multiplexers and an
+*n*-way read select as *n* AND and *n* - 1 OR gates for each of the 36 output
+bits. The counts are an estimate from the structure, not a synthesis of the
+requirements' version.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - At 28 entries
+     - Requirements
+     - Design
+   * - Write sources of a bit
+     - 6
+     - 1, or 3 in the queue
+   * - Read selects fed by a bit
+     - six 28-way
+     - four 28-way, and two 8-way in the queue
+   * - Write selects (two-input multiplexers)
+     - 5,040
+     - 576
+   * - Read selects (two-input gates)
+     - 11,880
+     - 9,000
+
+That is about 4,500 multiplexers and 2,900 gates fewer, against 8,321 cells for
+the whole register file as synthesised in run base (section Cells and
+register-file size). The block time is still met: the workload run measures
+1,847 cycles a block at 28 entries, against 2,000 allowed (v4 sign-off).
+
 Transform engine
 ----------------
 
@@ -1062,8 +1107,10 @@ a result that can be read again is fixed at nine cycles:
 Register-file read
 ------------------
 
-At 32 entries the register file has 32 times 36 = 1,152 bits. Each bit feeds six
-32-way read selects and takes six write sources. A read port registers its
+At 32 entries the register file has 32 times 36 = 1,152 bits. Each bit feeds the
+four 32-way read selects of R0 to R3, a queue bit also the two 8-way drain
+selects, and takes one write source, or three in the queue (section Register
+file). A read port registers its
 5-bit address, decodes it to 32 selects, buffers each select to the 36 bits of
 its entry, picks the entry with a 32-way AND-OR tree, and registers the result.
 That path must fit in one cycle, 1,000 ps less the 30 ps uncertainty and the
@@ -1278,6 +1325,42 @@ with the ``out_ready`` flop and the stream output flops at the east edge. The
 downconverter sits north of the history SRAM, near the west pins. The
 scheduler, the registers and the crossings sit in a strip along the north edge,
 under the AHB pins.
+
+After placement the south-east and north-west corners of the core stay nearly
+empty. This follows from the utilization and does not mean that the core is
+crowded. At 54% with the macros counted, the standard cells fill only about a
+third of the core area that the macros leave free. Global placement spreads
+them only until no region is denser than its target of 0.56, so they cover
+about 56% of the free area (9,899 / 0.56 = 17,700 um\ :sup:`2`), and it keeps
+each unit near the macros and pins of its data flow. What stays empty lies where no data
+flow passes: east of the spectrum store and south of the multipliers, and north
+of the downconverter and west of the register file. In 10 um bins,
+7,282 um\ :sup:`2` of the free area holds less than 5% cells, most of it in
+these two corners. The figures are from run v5's database after global
+placement (``3_3_place_gp``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Run v5, global placement
+     - Area (um\ :sup:`2`)
+   * - Core, 305.64 x 150.66 um
+     - 46,048
+   * - Eight macros
+     - 14,694
+   * - Free core area
+     - 31,353
+   * - Standard cells, taps excluded (76,156)
+     - 9,899, 31.6% of the free area
+   * - Tap cells (5,458)
+     - 159
+   * - Cells and macros
+     - 24,593, 53.4% of the core
+   * - South-east corner (x from 252 um, y up to 52 um), free
+     - 2,781, 4.8% of it cells
+   * - North-west corner (x up to 92 um, y from 102 um), free
+     - 4,566, 8.1% of it cells
 
 Pins
 ----

@@ -42,14 +42,3 @@ check-regfile-read:
 check-loop:
 	CHECK_WORK=$(CHECKS_WORK) scripts/check_loop.sh
 
-# Registers of the RTL that load only a constant, which synthesis replaces by
-# that constant: the stand-in for sign-off's rtl random runs, which start them
-# at random values (signoff/pending)
-CONSTANT_REGISTERS := u_engine.u_control.fs_zero[0] u_engine.u_control.fs_zero[1] \
-	u_engine.u_control.fs_slots[11] u_osb.read_zero[0] u_osb.read_zero[1] \
-	u_engine.u_control.drain_first[8] u_engine.u_drain.drain_max[16] u_output.start_max[16]
-.PHONY: check-constant-registers
-check-constant-registers:
-	@mkdir -p $(CHECKS_WORK)
-	set -o pipefail; TMPDIR=/tmp python3 scripts/constant_registers.py $(CHECKS_WORK)/constant_registers $(CONSTANT_REGISTERS) \
-	  | tee $(CHECKS_WORK)/constant_registers.log

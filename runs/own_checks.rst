@@ -81,19 +81,10 @@ and with the last flop of chain 7 dropped from the chain list::
     FAIL netlist registers in no chain: 1, such as ['u_fabric_regs/access_result[19]$_DFFE_PP_']
     SCAN SHIFT FAIL: 2 failures
 
-Constant registers (``make check-constant-registers``), the stand-in for
-sign-off's ``rtl`` random runs, on the RTL of commit 9b7195b: it lists 64
-register bits of the RTL that can load only a constant, among them the eight
-that it names. Given a ninth name, ``u_scheduler.blocks_dropped[1]`` (the
-ninth register that ``rtl`` left undecided, a counter bit), it failed::
-
-    miss u_scheduler.blocks_dropped[1]: not a constant
-    CONSTANT REGISTERS FAIL: 8 of 9 named bits are constants
-
-Its first version knew each register bit by one name only and failed on a
-correct name given through another level of the hierarchy
-(``miss u_engine.u_control.fs_zero[0]: no such register bit``); it now
-accepts every hierarchical name of the bit.
+A constant-register check (``make check-constant-registers``) stood in for
+sign-off's ``rtl`` random runs until those registers got a reset (commit
+92c2f3d). Sign-off's ``rtl`` check then passed on run v5's floorplan netlist
+(runs/rtl_compare.rst), so the check and its script were removed.
 
 The hand-off view targets stop with an error on a database without routing
 (no SPEF), on an SDC without the ``set_driving_cell`` line that they remove,
@@ -110,9 +101,6 @@ Limits of these checks
   read ports, not the drain's.
 * The loop testbench runs at 28 entries with the drain always ready, and reads
   engine signals by hierarchical name.
-* The constant-register check shows only that the eight registers are
-  constants in the RTL; that their random start values cause every one of
-  ``rtl``'s 98 differences is reasoning, since sign-off names only five.
 * The scan simulation is zero-delay and two-state, models the cells from
   Liberty through Yosys and the clock gate with a model of its own, and forces
   every clock gate's functional enable low.

@@ -48,11 +48,15 @@ Figures name the run that made them (`runs/runs.rst`). "v4 sign-off" is `signoff
 
 The RTL is frozen at commit 9b7195b (stage A of the multipliers selects after its adders). Later RTL changes need a reason from a report, a review or a failing test. The outline that 54% utilization at 2:1 gives for the synthesised RTL at freeze, 10,021 um2 of cells (every flop counted as its scan flop) and 14,694 um2 of macros, is a die of 309.96 x 154.98 um (48,038 um2) with a core of 305.64 x 150.66 um (46,048 um2), as the floorplan script of run v3 derived it.
 
+## Departures from the requirements
+
+The register file does not give every bit six write sources and six 32-way read selects, as the requirements describe: W0 to W3 write rows of four entries (port j into column j), and the drain ports W4, W5, R4 and R5 reach only the queue entries at the top. This saves an estimated 4,500 two-input multiplexers and 2,900 gates at 28 entries (the Salalah-PC specification, section Register file) and still meets the block time, 1,847 cycles against 2,000 (v4 sign-off).
+
 ## Open items and known weaknesses
 
 - Not signed off: the slew, hold and IR misses above (`runs/v4.rst`). The hold miss is for an ECO on the routed database (a hold buffer with the extracted parasitics, then an incremental route). The slew misses need a repair step of their own: in a scratch session on the tree's database, with placement parasitics, `report_check_types` showed 586 pins over and `repair_design` repaired none of them (`runs/v4.rst`). Neither fix has been run. The IR drop at working SRAM 0 has not been analysed.
 - Hold buffers: run v4 repairs hold with a 10 ps margin (20 ps before) and lets that repair use the library's hold buffers, which the platform's cell list bars elsewhere. It added 2,801 after the tree and 613 after global routing, against about 12,000 in v3; most sit on scan hops, where a flop's `QN` to the next `SI` is shorter than the scan flop's hold time plus uncertainty wherever the two flops hang on different leaves. Chains stitched by clock-tree leaf would need fewer still; that was not tried.
-- The placement at a density of 0.56 still leaves the south-east and north-west corners of the core nearly empty (`runs/v4.rst`).
+- The placement at a density of 0.56 still leaves the south-east and north-west corners of the core nearly empty (`runs/v4.rst`). At 54% utilization the cells fill about a third of the free core area, and the placer keeps them near the macros and pins of their data flow (the Salalah-PC specification, section Placement regions, with run v5's figures).
 - `rtl` fails in its random runs (98 differences, the five named on bank 3's SRAM address pins in cycle 0) while its proof covers every output, every macro input and all but nine registers. Eight of the nine load only a constant in the RTL and synthesis keeps them as constants, so the RTL copy is unknown until its first load, which the check's own rules say matches either value; the random runs start it at random instead. This is listed as a tool limit in `signoff/pending`, and `make check-constant-registers` (in `make test`) stands in for it. That those start values cause all 98 differences is reasoning, since the report names five; the ninth undecided register (`u_scheduler.blocks_dropped[1]`) rests on the random runs alone.
 - The flow leaves `scan_en` free so that its tree and the shift paths' hold are built, and treats its paths into the `hclk` chain as false, since their input delay already counts the mean `clk` arrival. Sign-off holds `scan_en` in both modes and never sees that exception.
 - The power and IR checks take the typical corner, which is sign-off's default; the specification's SS corner would give about seven times the leakage.
@@ -89,6 +93,6 @@ The project needs the installed `signoff` command, which is its sign-off (only `
 
     make test
 
-It runs the model's checks, regenerates the cases and fails if they differ from the committed ones, checks that the documents parse, runs the four-state reset simulation, checks that the RTL registers that the `rtl` pending row names load only a constant, runs `signoff` on lock, design, bench, coverage and mutants, takes the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), runs `signoff run --early` on the placed database, and holds the placed design to the floorplan and scan targets.
+It runs the model's checks, regenerates the cases and fails if they differ from the committed ones, checks that the documents parse, runs the four-state reset simulation, runs `signoff` on lock, design, bench, coverage and mutants, takes the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), runs `signoff run --early` on the placed database, and holds the placed design to the floorplan and scan targets. The checks that need no layout run beside synthesis, and the early run beside the floorplan check, so the flow to global placement sets the time.
 
-`make signoff` rebuilds everything from a clean checkout to the GDS, writes the hand-off views and runs the full `signoff` run and the project's own checks. The flow to GDS took about four hours for run v4 (eight threads, twelve for detailed routing, which took 2 hours 20 minutes), and the full sign-off run 33 minutes. Other targets: `make final` (flow to the routed, filled database and GDS), `make views` (GDS, LEF, SS and FF Liberty each written in a session of its own from an SDC without `set_driving_cell`, netlist, SPEF, SDC in `build/views/`), `make own-checks` (utilization, SLVT share, clock skew and insertion delay, the one-cycle register-file read, the nine-cycle loop), `make check-constant-registers`, `make scan-check` (shift through every chain on the final netlist), `make cases`, `make bench`, `make mutants`, `make reset-check`, `make cells`, and the stages `make synth`, `make floorplan`, `make place`, `make cts`, `make route`. A stage reruns when the content of its inputs changes.
+`make signoff` rebuilds everything from a clean checkout to the GDS, writes the hand-off views and runs the full `signoff` run and the project's own checks. The flow to GDS took about four hours for run v4 (eight threads, twelve for detailed routing, which took 2 hours 20 minutes), and the full sign-off run 33 minutes. Other targets: `make final` (flow to the routed, filled database and GDS), `make views` (GDS, LEF, SS and FF Liberty each written in a session of its own from an SDC without `set_driving_cell`, netlist, SPEF, SDC in `build/views/`), `make own-checks` (utilization, SLVT share, clock skew and insertion delay, the one-cycle register-file read, the nine-cycle loop), `make scan-check` (shift through every chain on the final netlist), `make cases`, `make bench`, `make mutants`, `make reset-check`, `make cells`, `make floorplan-picture ODB=...` (die, core, macros by role, cells by unit and pins of a placed database, drawn by `scripts/floorplan_picture.py`), and the stages `make synth`, `make floorplan`, `make place`, `make cts`, `make route`. A stage reruns when the content of its inputs changes.
