@@ -11,7 +11,9 @@ VIEWS_THREADS ?= 8
 FINAL_DIR ?= $(CURDIR)/$(FLOW_RESULTS)
 FINAL_DATABASE = $(FINAL_DIR)/6_final.odb
 
-VIEWS := $(addprefix $(VIEWS_DIR)/salalah_pc,.lef .gds .v .sdc _ss.lib _ff.lib _slow.spef _fast.spef)
+# One SDC for each mode that the flow SDC knows
+VIEW_MODES = func shift
+VIEWS := $(addprefix $(VIEWS_DIR)/salalah_pc,.lef .gds .v _ss.lib _ff.lib _slow.spef _fast.spef $(VIEW_MODES:%=_%.sdc))
 
 # A setting of the flow, as ORFS resolves it
 orfs_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
@@ -44,13 +46,34 @@ $(VIEWS_DIR)/salalah_pc_%.spef: $(FINAL_DATABASE) scripts/write_views.tcl
 	$(call view_session,spef,VIEW_CORNER=$* RCX_RULES=$(call orfs_setting,RCX_RULES))
 
 $(VIEWS_DIR)/salalah_pc_ss.lib: $(VIEWS_DIR)/salalah_pc_slow.spef $(FINAL_DATABASE) $(VIEWS_SDC) scripts/write_views.tcl
-	$(call view_session,lib,VIEW_SPEF=$< VIEW_LIBRARIES="$(call orfs_setting,SLOW_LIB_FILES)")
+	$(call view_session,lib,VIEW_CORNER=SS VIEW_SPEF=$< VIEW_LIBRARIES="$(call orfs_setting,SLOW_LIB_FILES)")
 
 $(VIEWS_DIR)/salalah_pc_ff.lib: $(VIEWS_DIR)/salalah_pc_fast.spef $(FINAL_DATABASE) $(VIEWS_SDC) scripts/write_views.tcl
-	$(call view_session,lib,VIEW_SPEF=$< VIEW_LIBRARIES="$(call orfs_setting,FAST_LIB_FILES)")
+	$(call view_session,lib,VIEW_CORNER=FF VIEW_SPEF=$< VIEW_LIBRARIES="$(call orfs_setting,FAST_LIB_FILES)")
 
-$(VIEWS_DIR)/salalah_pc.sdc: $(VIEWS_DIR)/salalah_pc_slow.spef $(FINAL_DATABASE) $(VIEWS_SDC) scripts/write_views.tcl
-	$(call view_session,sdc,VIEW_SPEF=$< VIEW_LIBRARIES="$(call orfs_setting,SLOW_LIB_FILES)")
+$(VIEWS_DIR)/salalah_pc_%.sdc: $(VIEWS_DIR)/salalah_pc_slow.spef $(FINAL_DATABASE) $(VIEWS_SDC) scripts/write_views.tcl
+	$(call view_session,sdc,VIEW_MODE=$* VIEW_SPEF=$< VIEW_LIBRARIES="$(call orfs_setting,SLOW_LIB_FILES)")
+
+# Read-back of the views against the database
+# One openroad or sta session at a time, each on one thread.
+VIEWS_CHECK_DIR ?= $(VIEWS_WORK)/check
+.PHONY: check-views
+check-views: $(filter-out %.gds,$(VIEWS))
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@echo "Checking the views in $(VIEWS_DIR) against $(FINAL_DATABASE)"
+	@set -o pipefail; python3 scripts/check_views.py --views $(VIEWS_DIR) --database $(FINAL_DATABASE) \
+	  --sdc $(VIEWS_SDC) --modes "$(VIEW_MODES)" --work $(VIEWS_CHECK_DIR) \
+	  --slow-libraries "$(call orfs_setting,SLOW_LIB_FILES)" --fast-libraries "$(call orfs_setting,FAST_LIB_FILES)" \
+	  --horizontal-layer $(call orfs_setting,IO_PLACER_H) --vertical-layer $(call orfs_setting,IO_PLACER_V) \
+	  2>&1 | tee $(VIEWS_CHECK_DIR)/check_views.log
+
+# Committed copies of the LEF and both timing models
+# Sign-off's rebuilt check compares them with the views that the run writes.
+COMMITTED_VIEWS := $(addprefix $(VIEWS_DIR)/salalah_pc,.lef _ss.lib _ff.lib)
+.PHONY: views-commit
+views-commit: $(COMMITTED_VIEWS)
+	mkdir -p views
+	cp $^ views/
 
 # Full sign-off
 # The flow must finish before anything else starts. The steps after it go on
@@ -60,7 +83,7 @@ signoff:
 	$(MAKE) final
 	$(MAKE) -k signoff-steps
 
-signoff-steps: views .WAIT signoff-full .WAIT own-checks scan-check
+signoff-steps: views .WAIT signoff-full .WAIT own-checks scan-check check-views
 
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8

@@ -1,0 +1,563 @@
+==============================
+Salalah-PC integration notes
+==============================
+
+Salalah-PC is the pulse compressor of the dual-polarization weather-radar SoC,
+and the SoC carries two instances of it, one for each polarization, between
+the digital beamformer and the moment estimator. Each instance is the same
+flat ASAP7 hard macro (``salalah_pc``), closed at 1.0 GHz at SS (0.63 V,
+100 C) with eight SRAM macros inside. The behaviour at the ports and the
+registers is given in the Salalah-PC interface document, and the design
+behind them in the Salalah-PC specification.
+
+The block is not signed off yet. The figures below come from run v4, the last
+run taken through sign-off, and each table names its run. Run v4 has the
+older power grid (M9 straps every 40 um), and the grid of this release has so
+far been measured only on run v4's cells.
+
+
+Hand-off views
+==============
+
+``make views`` writes every view from the final database into
+``build/views``, one OpenROAD session a view, and ``make check-views`` then
+reads them back as we expect the SoC flow to read them. Only the LEF and the
+two Liberty files are kept in the repository (``views/``, copied there by
+``make views-commit``), and sign-off's ``rebuilt`` check holds them equal to
+what the run rebuilds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 48 22
+
+   * - File
+     - Contents
+     - In the repository
+   * - ``salalah_pc.lef``
+     - abstract: outline, signal pins, supply pins, blockages
+     - ``views/``
+   * - ``salalah_pc.gds``
+     - layout, SRAM cells empty (see Known limitations)
+     - no
+   * - ``salalah_pc.v``
+     - netlist without fill, tap and decap cells
+     - no
+   * - ``salalah_pc_slow.spef``, ``salalah_pc_fast.spef``
+     - extracted parasitics, one file a corner
+     - no
+   * - ``salalah_pc_ss.lib``, ``salalah_pc_ff.lib``
+     - timing models (section Timing models)
+     - ``views/``
+   * - ``salalah_pc_func.sdc``, ``salalah_pc_shift.sdc``
+     - the block's constraints in each mode, as sign-off reads them
+     - no
+
+Each committed file starts with a comment that names the make target that
+wrote it and says what in it is an estimate. The SDC views count the port
+budgets from a register clock pin near the mean clock arrival, so they name
+leaf pins of the netlist and serve for timing the block's netlist, not its
+models.
+
+
+Outline and placement
+=====================
+
+The block is a rectangle twice as wide as tall, with its origin at the lower
+left corner. The LEF gives no symmetry, and the views are written for the
+``R0`` orientation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Value
+     - Run
+   * - Outline (LEF ``SIZE``)
+     - 309.96 x 154.98 um
+     - v4
+   * - Area
+     - 48,038 um\ :sup:`2`
+     - v4
+   * - Core inside the outline
+     - 305.64 x 150.66 um, 2.16 um from each edge
+     - v4
+
+We place both instances in ``R0``, so that each has its beamformer input on
+the west, its output stream on the east and its AHB port and clocks on the
+north. A mirrored instance is electrically the same netlist, and its models
+stay valid, but its pins change edge (``MY`` puts the beamformer input on the
+east, ``MX`` the AHB port on the south) and its M9 straps move against the
+bump grid, so the bump landing below must be checked again for it.
+
+Nothing of the SoC may be placed inside the outline. The block's own cells
+stay 2.16 um inside it, so SoC cells may abut it.
+
+Routing over the block
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Layer
+     - Inside the block
+     - In the LEF
+   * - M1 to M7
+     - cell rails, signal routing, supply straps on M5 to M7
+     - blocked over the whole outline
+   * - M8
+     - horizontal supply straps, 1.8 um wide, one for each net every 8 um
+     - each strap as an obstruction
+   * - M9
+     - vertical supply straps, 1.8 um wide, one for each net every 8 um
+     - the straps are the pins ``VDD`` and ``VSS``
+
+The SoC must not route on M1 to M7 over the block. On M8 and M9 the straps
+leave 2.2 um gaps, which the LEF keeps open, but we expect the SoC to use M8
+and M9 over the block only for its supply, which lands on the M9 straps.
+
+
+Pins
+====
+
+All signal pins are 0.024 um wide and 0.084 um deep, on the layer of their
+edge. The pin placer puts them, so their positions follow the placement of
+each run. The spans below are run v4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 8 8 36
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span (run v4)
+   * - west
+     - ``bf_data[127:0]``, ``bf_valid``, ``bf_start``
+     - 130
+     - M4
+     - y = 50.98 to 89.76 um, above the history SRAM
+   * - east
+     - ``out_data[63:0]``, ``out_valid``, ``out_first``, ``out_last``,
+       ``out_ready``
+     - 68
+     - M4
+     - y = 141.70 to 148.13 um
+   * - north
+     - ``ahb_*``, ``irq``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``
+     - 92
+     - M5
+     - x = 169.82 to 309.12 um
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
+     - 18
+     - M5
+     - x = 236.83 to 275.33 um, east of the SRAM row
+
+The east pins stand side by side in bus order: ``out_data[31:0]``, then
+``out_valid``, ``out_first``, ``out_ready`` and ``out_last``, then
+``out_data[63:32]``. The block keeps 320 ps of the cycle for the stream
+inside, and the SoC has the rest for the path across the die to the moment
+estimator.
+
+The supply pins are ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``), on
+M9 only. Their straps alternate across the whole width, 4 um apart centre to
+centre, so each net has a strap every 8 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 40 34
+
+   * - Pin
+     - Straps
+     - Centres (x, block coordinates)
+     - Extent (y)
+   * - ``VDD``
+     - 38
+     - 7.16 + 8\ *k* um, up to 303.16 um
+     - 2.151 to 152.829 um
+   * - ``VSS``
+     - 39
+     - 3.16 + 8\ *k* um, up to 307.16 um
+     - 2.151 to 152.829 um
+
+These positions are from run v5's tree database (the grid is built at the
+floorplan and does not change after it).
+
+
+Supply and IR drop
+==================
+
+The block is one flat level, and its static IR analysis runs from the SoC's
+bumps down to the cells, so it takes the whole 3% drop that the specification
+allows on each rail. The SoC therefore has no share of the drop left between a
+bump and the block's M9 straps.
+
+The analysis assumes one bump for each rail every 40 um in both directions
+over the block, each landing on an M9 strap of its own net. The straps repeat
+every 8 um and 40 um is five times that, so one alignment serves every bump:
+the instance must be placed so that one VDD bump column falls on a VDD strap
+(within 0.9 um of its centre), and the VSS columns must then sit 4 um plus a
+multiple of 8 um from the VDD columns. For example, VDD columns at block
+x = 31.16, 71.16 and so on put the VSS columns at 11.16, 51.16 and so on. The
+straps run the full height, so the bump rows may sit anywhere along them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 22 20
+
+   * - Static IR drop (limit 3% of 0.7 V)
+     - VDD
+     - VSS
+     - Run
+   * - Run v4's grid (M9 1.6 um every 40 um)
+     - 3.59%
+     - 4.53%
+     - v4 sign-off
+   * - Grid of this release (M8 and M9 1.8 um every 8 um), rebuilt on run
+       v4's routed cells
+     - 2.58%
+     - 2.04%
+     - v4, grid rebuilt
+   * - Grid of this release, own layout
+     - not run yet
+     - not run yet
+     -
+
+Both rails are worst at working SRAM 0 near (106, 122) um, at the typical
+corner with 81.6 mW, which is where the sign-off tool reads the drop. The
+rebuilt grid is described in the run record Static IR drop of the new power
+grid.
+
+
+Clocks and resets
+=================
+
+``clk`` (1.0 GHz) and ``hclk`` (400 MHz) are asynchronous to each other, and
+every path between them inside the block is a synchronizer or a qualified
+payload. The SoC times them as asynchronous groups and needs no phase
+relation between them.
+
+The SoC's share of each port path is the input or output delay given in the
+Salalah-PC specification, section Timing targets, and it counts from the mean
+clock arrival at the block's registers. To balance the SoC's tree, the clock
+at an instance's ``clk`` pin must therefore lead the SoC registers that talk
+to it by the block's mean insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 26 30 22
+
+   * - Clock
+     - Corner
+     - Insertion delay in the model, rising edge (run v4)
+     - Registers with the SDC's derates, min / mean / max (run v4, own
+       checks)
+     - Skew at the registers (run v4, own checks)
+   * - ``clk``
+     - SS
+     - 348.9 to 461.2 ps
+     - 401.8 / 430.2 / 501.9 ps
+     - 100.1 ps
+   * - ``clk``
+     - FF
+     - 225.1 to 309.8 ps
+     - 253.3 / 282.7 / 331.9 ps
+     - 78.6 ps
+   * - ``hclk``
+     - SS
+     - 94.4 to 113.5 ps
+     -
+     - 14.8 ps
+   * - ``hclk``
+     - FF
+     - 62.3 to 82.2 ps
+     -
+     - 17.6 ps
+
+The model's figures are its ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, taken over every clock pin of the tree without
+derates. The own checks take the registers alone in mode ``func``. The SRAM
+clock pins lie within -11.0 to +37.3 ps of the register mean at SS (run v4,
+own checks).
+
+``rst_n`` is the core reset, active low and asynchronous. A two-flop
+synchronizer inside asserts and releases the core reset on ``clk``, so
+``rst_n`` may change at any time, but it must stay low for at least two
+``clk`` cycles with ``clk`` running. ``hresetn`` is the fabric reset, and it
+is synchronous to ``hclk`` as AMBA defines it. The SoC must assert and release
+it on ``hclk`` and hold it for at least one rising ``hclk`` edge, because the
+block has no release synchronizer on that side.
+
+At power-up we expect this order:
+
+#. VDD up, ``test_mode`` and ``scan_en`` at 0.
+#. ``clk`` and ``hclk`` running, with both resets low.
+#. Both resets released, in either order.
+#. Firmware waits for STATUS.CORE_RESET, writes both spectra and the
+   configuration, and sets CTRL.ENABLE (section Firmware between dwells).
+
+Each reset acts on its own domain only. What each does at the ports is given
+in the Salalah-PC interface document, section Resets.
+
+
+Timing models
+=============
+
+``salalah_pc_ss.lib`` and ``salalah_pc_ff.lib`` are written by OpenSTA's
+``write_timing_model`` from the final database and its extracted parasitics,
+each in a session that holds only its own corner's libraries. The SS model
+is the setup view and the FF model the hold view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - In the models
+   * - Corner
+     - SS: 0.63 V, 100 C. FF: 0.77 V, 0 C. The SRAM macros have typical
+       timing only (0.7 V, 25 C), which both models use, so both are
+       estimates.
+   * - Clock latency
+     - propagated through the block's tree and inside every arc, so the SoC
+       gives the clock at the pin and nothing more
+   * - Derates
+     - None. ``write_timing_model`` leaves out the SDC's 5% on cells and
+       nets and the 10% on the SRAMs.
+   * - Clock uncertainty
+     - None. The SoC applies its own.
+   * - Input driver and output load
+     - None. The constraints the models are written from have no
+       ``set_driving_cell`` and no ``set_load``, so the SoC's own driver
+       and load set the edge rates and output delays.
+   * - Output arcs
+     - one clock-to-output table per edge, from the latest path, indexed by
+       the SoC's load on the pin
+   * - Supply pins
+     - ``VDD`` and ``VSS`` as ``pg_pin`` groups, with a ``voltage_map`` at
+       the corner's voltage
+   * - Mode
+     - functional, ``test_mode`` at 0 and ``scan_en`` free, so that the
+       scan ports keep their arcs
+   * - Ports without arcs
+     - ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` (not read), ``test_mode``
+       (held at 0)
+
+``write_timing_model`` itself gets two things wrong, and ``make views``
+mends both after it. It lists the supply pins as plain inputs, which are
+rewritten as ``pg_pin`` groups. It also indexes each output table by the
+driver's whole load, so the block's own wire and pins on the output net drop
+out. Each table is read again at its index plus that capacitance, which took
+run v4's worst output error at SS from 63.5 ps (``scan_out[4]``) to 6.8 ps
+(``scan_out[3]``). What is left is the resistance of the block's own wire
+between the output buffer and the pin, which the tables cannot hold, so an
+output with a long wire inside the block reads a few picoseconds early.
+
+Three limits follow, and the SoC must allow for them:
+
+* The derates are missing, so every arc is optimistic against the block's
+  own sign-off by the margins in the table below.
+* An output's arc gives its latest path only, and its earliest path can be
+  much earlier (``ahb_hrdata`` is a wide read mux). Hold at the SoC registers
+  that the block drives must be checked with the earliest figures below, or
+  flat.
+* The ``rst_n`` arc counts the block's clock latency, while the block bounds
+  ``rst_n`` as an asynchronous input with ``set_max_delay``. The SoC must not
+  time ``rst_n`` from the model.
+
+Flat timing of the SoC with each instance's netlist and SPEF (``read_spef
+-path`` for each instance) has none of these limits, and it is the way we
+recommend for hold sign-off at the top.
+
+The table gives, for each interface, how much the models are optimistic
+against the block's own timing with its sign-off derates, and how far the
+earliest clock-to-output lies below the model's value. The figures are from
+``make check-views`` on views written by the current scripts from run v4's
+final database (in ps).
+
+.. list-table:: Models against the block's own timing (run v4)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Interface
+     - Optimism against derates, SS
+     - Optimism against derates, FF
+     - Earliest clock-to-output below the model, FF
+   * - Beamformer input
+     - 37.1 (``bf_valid`` setup)
+     - 24.2
+     -
+   * - ``out_ready``
+     - 30.9 (hold)
+     - 19.1
+     -
+   * - Stream outputs
+     - 34.3
+     - 21.7
+     - 86.9 (``out_data[25]``)
+   * - AHB inputs and ``hresetn``
+     - 23.9 (``hresetn`` setup)
+     - 13.7
+     -
+   * - AHB outputs and ``irq``
+     - 28.1
+     - 16.3
+     - 154.0 (``ahb_hrdata[4]``)
+   * - Scan inputs
+     - 39.5 (``scan_en`` setup)
+     - 28.8
+     -
+   * - Scan outputs
+     - 37.9
+     - 27.7
+     - 32.0 (``scan_out[1]``)
+   * - Clock insertion delay
+     - 25.4 (``clk``, latest)
+     - 16.3
+     -
+
+``make check-views`` compares every arc of both models with the block's own
+timing at the same corner, read from the database with the extracted
+parasitics, and fails when they differ by more than 1 ps or 0.5%. It also
+checks the LEF's pins and blockages against the database and the pin table,
+and loads the netlist, the SPEF of each corner and the SDC of each mode in
+OpenSTA.
+
+
+Scan
+====
+
+Scan is full, with eight chains that each stay in one clock domain. Chain
+*i* runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched after
+synthesis, and the flop order of each is listed in ``scan_chains.txt`` beside
+the final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 28 22
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` against ``scan_in``
+     - Run
+   * - 0 and 1
+     - ``clk``
+     - 1,023 each
+     - inverted
+     - v4, own checks
+   * - 2 to 6
+     - ``clk``
+     - 1,022 each
+     - not inverted
+     - v4, own checks
+   * - 7
+     - ``hclk``
+     - 223
+     - inverted
+     - v4, own checks
+
+Every scan flop (``SDFHx1``) drives only ``QN``, so each flop inverts what it
+shifts on, and a chain of odd length inverts as a whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Port
+     - Functional value
+     - In test
+   * - ``test_mode``
+     - 0
+     - 1 for the whole test. The core reset is then ``!rst_n`` directly,
+       without the synchronizer, so the tester drives it on ``clk``.
+   * - ``scan_en``
+     - 0
+     - 1 to shift. It selects ``SI`` on every scan flop and opens every
+       clock gate.
+   * - ``clk``, ``hclk``
+     - 1.0 GHz, 400 MHz
+     - both at 5 ns (200 MHz) to shift
+
+The tester has 40% of the shift period at each end of a chain (2 ns in and
+2 ns out at 200 MHz).
+
+
+Firmware between dwells
+=======================
+
+The filter spectra can only be written while the core is idle, so firmware
+stops the core between dwells. The registers are given in the Salalah-PC
+interface document, section Registers.
+
+#. Write CTRL.ENABLE = 0. HOPS and PULSE must hold valid values first, since
+   a copy with an invalid H or Lp is rejected whole, ENABLE included.
+#. Wait for STATUS.COPY_BUSY to read 0, then for STATUS.IDLE to read 1. The
+   line in progress ends and the queued blocks are sent first.
+#. Write the 1,024 spectrum words at 0x1000 to 0x1FFF. Each access holds
+   ``ahb_hreadyout`` low until the core answers, and one that gets ERROR
+   means the core was not idle.
+#. Write HOPS, PULSE and SHIFT for the next dwell. They take effect at the
+   next line start.
+#. Write 1 to the STATUS bits to clear them, then set CTRL.ENABLE = 1. The
+   next ``bf_start`` starts the first line of the dwell.
+
+After power-up the same steps apply from step 3, with ENABLE still 0 from
+reset, because the spectrum store's contents are unknown until written. A core
+reset or a fabric reset leaves the store as it was.
+
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Workload run (``test=workload``, mode ``func``, TT corner)
+     - Power
+     - Run
+   * - Total
+     - 81.6 mW
+     - v4 sign-off
+   * - SRAM macros
+     - 53.6 mW
+     - v4 sign-off
+   * - Clock network
+     - 8.2 mW
+     - v4 sign-off
+   * - Leakage
+     - 1.3 mW
+     - v4 sign-off
+
+The workload keeps the block at full input rate with *H* = 2. The activity
+comes from a simulation without cell delays, so glitch power is left out, and
+the SRAM power is what their Liberty and the specification's macro figures
+give, so it is an estimate. Leakage at SS, 100 C is about seven times that
+at TT.
+
+
+Known limitations
+=================
+
+* The block is not signed off. Run v4 missed the slew limit on 643 pins,
+  hold at FF by 0.47 ps on one endpoint, and the 3% IR drop, each recorded
+  in the sign-off pending list.
+* The SRAMs are the kit's fakeram macros. Their timing is typical only, which
+  makes both models estimates, and their layout is empty, so the GDS has
+  empty SRAM cells and the SoC's DRC and LVS cannot cover them.
+* The models carry no derates and one output value per edge (section Timing
+  models).
+* ``make check-views`` fails on run v4's scan outputs, whose long wires to
+  the south pins make the models' clock-to-output 2.9 to 7.3 ps early. Every
+  other arc agrees with the database within 1 ps or 0.5%.
+* The SDC has two modes, ``func`` and ``shift``. Capture cycles
+  (``test_mode`` at 1, ``scan_en`` at 0) have no mode of their own and are
+  not timed as such. Their data paths are the functional ones, which
+  ``func`` times at 1 ns.
+* The LEF has no antenna information. The kit has no antenna rules, so
+  nothing is checked across the block's edge.
+* Power and IR drop are judged at the typical corner.
