@@ -88,6 +88,28 @@ clocked with the registers that feed it and read it, and its input hold needs
 fewer buffers. Timing repair waits until the tree is built, because the port
 budgets count from the mean clock arrival.
 
+The ``clk`` tree is built to a spread of at most 50 ps over every register and
+SRAM clock pin, at SS and at FF. The port budgets set this figure. Port delays
+count from the mean ``clk`` arrival, and a register on a port path may lie at
+most 5% of the period (50 ps) from that mean. The mean lies within the spread,
+so a spread of 50 ps keeps every port register inside that bound wherever it
+is placed. In setup the 1,000 ps cycle then loses at most 30 ps to uncertainty
+and 50 ps to skew, which leaves 920 ps for the longest register-to-register
+path. Hold gives no usable bound, because a scan hop has no logic. At FF the
+scan flop's clock-to-``QN`` is about 33 ps, and after the ``SI`` hold time
+(7 to 10 ps), the 10 ps hold uncertainty and the flow's 10 ps hold margin
+about 3 ps are left. A hop between two leaves further apart than that needs a
+hold buffer, so the chains should follow the leaves. With 5% derates, every
+100 ps of insertion delay that two registers do not share costs them 10 ps of
+setup and of hold, so the tree should be no deeper than it needs to be.
+
+Run v5's tree misses the target: 61.5 ps at SS and 57.2 ps at FF after the
+tree, with placement parasitics. A trial on a copy of its placement reached
+48.8 and 52.2 ps with clock-gate clusters within 30 um, a buffer in front of
+each early leaf, and the scan chains reordered by leaf after the tree, which
+also halved the hold buffers (Clock tree of run v5, in runs/). That change is
+for the next run.
+
 Timing targets
 --------------
 
