@@ -1,10 +1,14 @@
 # Timing ECO on the routed database
-# Detailed routing leaves the last picoseconds of hold and any slew misses
-# that only the extracted wires show. This stage extracts the routed block,
-# repairs hold and slew against both corners' parasitics, legalises only the
-# new and resized cells, reroutes the nets that they touch, places the fill
-# and extracts again. It reads 5_2_route.odb and writes 5_3_fillcell.odb in
-# place of the flow's own fill step.
+# Detailed routing leaves the last picoseconds of hold that only the
+# extracted wires show. This stage extracts the routed block, mends hold by
+# swapping cells for their slower twins of another threshold voltage, places
+# the fill and extracts again. It reads 5_2_route.odb and writes
+# 5_3_fillcell.odb in place of the flow's own fill step.
+#
+# The twins share their footprint and pins, so no wire moves and nothing is
+# rerouted. An ECO that inserted buffers and rerouted the touched nets
+# (run v5's first attempt) sent the incremental detailed route into 915,452
+# violations at half of its first pass, so it was stopped.
 
 if {![info exists ::env(FILL_CELLS)] || ![info exists ::env(RCX_RULES)]} {
   error "the ECO needs FILL_CELLS and RCX_RULES from the platform"
@@ -40,87 +44,84 @@ proc report_eco_timing {label} {
   puts "ECO $label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 }
 
+# Twin of a cell at another threshold voltage, or "" if the library has none
+proc vt_twin {inst flavor} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem current]} {
+    return ""
+  }
+  if {$current eq $flavor} {
+    return ""
+  }
+  set twin [get_lib_cells -quiet */${stem}${flavor}]
+  if {[llength $twin] == 0} {
+    return ""
+  }
+  return [lindex $twin 0]
+}
+
+proc swap_to {inst lib_cell} {
+  replace_cell [get_cells [$inst getName]] $lib_cell
+}
+
 extract_both_corners $::env(RESULTS_DIR)/5_eco_before.spef
 report_eco_timing before
 report_check_types -max_slew -max_capacitance -violators
 
-# Cells before the edits
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-
-global_route -start_incremental
-
-# Slew and capacitance first, then hold
-# The margin of 5 ps over sign-off's zero covers the difference between this
-# extraction and sign-off's own.
-source [file join [file dirname [info script]] repair_slew.tcl]
-set hold_buffers [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-if {[llength $hold_buffers] == 0} {
-  error "no hold buffer cells HB*xp67 in the loaded libraries"
-}
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin 5
-set_dont_use $hold_buffers
-
-# New and resized cells
-set changed {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
-    lappend changed $inst
-    incr added
-  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    incr resized
+# Hold
+# On each fast-corner path under the margin, the first data-path cell from
+# the launch end that can take a slower twin (RVT) does so. The path also
+# lists the launch clock's buffers, which are skipped. A swap that leaves a setup
+# path through the cell under the floor at the slow corner is taken back and
+# the next cell is tried. Paths are found again after every swap, since a
+# swap invalidates the timer's paths, and their slacks come in seconds while
+# command options are in ps.
+set hold_margin 5
+set setup_floor 5
+set swapped_for_hold 0
+proc hold_endpoints {margin} {
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+    lappend endpoints [get_full_name [lindex [[$path_end path] pins] 0]]
   }
+  return $endpoints
 }
-set removed [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
-puts "ECO cells: $added added, $resized resized, $removed removed"
 
-# Legalise only what changed
-# Every other cell is locked, so the routed wires of untouched nets stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+for {set round 1} {$round <= 4} {incr round} {
+  set count 0
+  set endpoints [hold_endpoints $hold_margin]
+  puts "ECO hold round $round: [llength $endpoints] endpoints under $hold_margin ps at FF"
+  foreach endpoint $endpoints {
+    set path_end [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $endpoint] -group_path_count 1] 0]
+    if {$path_end eq "" || [$path_end slack] >= $hold_margin * 1e-12} continue
+    set candidates {}
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL" || [$db_pin isInputSignal] || [sta::is_clock $pin]} continue
+      lappend candidates [[$db_pin getInst] getName]
+    }
+    foreach name $candidates {
+      set inst [$block findInst $name]
+      set twin [vt_twin $inst R]
+      if {$twin eq ""} continue
+      set old_cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+      swap_to $inst $twin
+      set setup_path [find_timing_paths -path_delay max -scenes slow -through [get_cells $name] -group_path_count 1]
+      if {[llength $setup_path] && [[lindex $setup_path 0] slack] < $setup_floor * 1e-12} {
+        swap_to $inst $old_cell
+        continue
+      }
+      puts "ECO hold: $name to [get_name $twin] for $endpoint"
+      incr count
+      break
+    }
   }
+  puts "ECO hold round $round: $count cells swapped to RVT"
+  incr swapped_for_hold $count
+  if {$count == 0} break
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets to reroute
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
-  }
-}
-puts "ECO nets rerouted: [dict size $touched]"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-if {![design_is_routed]} {
-  error "ECO left unrouted nets"
-}
+puts "ECO hold endpoints left under $hold_margin ps at FF: [llength [hold_endpoints $hold_margin]]"
+puts "ECO cells swapped for hold: $swapped_for_hold"
 
 # Fill and the result
 filler_placement $::env(FILL_CELLS)
