@@ -75,6 +75,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 # clock pins off it, and post_cts.tcl hangs them on the register tree.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 
+# The builder puts the clock gates on a tree of their own, by default in
+# clusters of four within 168 um, with long wires and 19 delay buffers ahead
+# of the register tree (run v5). Clusters within 30 um needed 7 and took
+# about 40 ps off the latest arrival (run v5ct). CTS_ARGS replaces the flow's
+# own flags, so they are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 10 -macro_clustering_max_diameter 30
+
 # Port budgets count from the mean clock arrival, so timing repair waits for
 # post_cts.tcl, which reads the constraints again once the tree is built.
 # Hold is repaired with 10 ps to spare for the extracted parasitics. At 20 ps

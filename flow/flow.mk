@@ -49,7 +49,7 @@ $(FLOW_STAMPS)/place.hash: $(FLOW_RESULTS)/2_floorplan.odb FORCE
 	$(call stage_stamp,place,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc)
 
 $(FLOW_STAMPS)/cts.hash: $(FLOW_RESULTS)/3_3_place_gp.odb FORCE
-	$(call stage_stamp,place cts,$(FLOW_RESULTS)/3_3_place_gp.odb)
+	$(call stage_stamp,place cts,$(FLOW_RESULTS)/3_3_place_gp.odb $(CURDIR)/flow/scripts/scan_reorder.tcl)
 
 $(FLOW_STAMPS)/route.hash: $(FLOW_RESULTS)/4_cts.odb FORCE
 	$(call stage_stamp,grt route,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(CURDIR)/flow/scripts/repair_slew.tcl)

@@ -65,6 +65,126 @@ foreach entry $::sram_clock_pins {
   puts [format "SRAM clock %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf_net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Leaf padding to the skew target
+# The tree builder leaves the clk leaves 55 to 70 ps apart, mostly through
+# the long wires of its last level and the coarse delay buffers between gated
+# and free branches. Every leaf whose sinks arrive more than 50 ps ahead of
+# the latest clk sink, at SS or at FF, gets a BUFx4 in front of it, in up to
+# four rounds. Only early leaves are padded, so the latest arrival and with it
+# the insertion delay stay where the tree builder put them.
+set skew_target 50
+set pad_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+if {$pad_cell eq ""} {
+  error "no BUFx4_ASAP7_75t_L in the loaded libraries"
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+estimate_parasitics -placement
+
+# With both corners loaded, a pin's late arrival is the SS one and its early
+# arrival the FF one. The check reads FF late arrivals, which the derates
+# alone put at 1.05 / 0.95 of the early ones, so the FF target is scaled by
+# the inverse. The larger late slews add a few percent that this leaves out.
+set early_target [expr {$skew_target * 0.95 / 1.05}]
+
+# A pad adds about 20 ps at SS. A leaf within that of the latest sink is left
+# alone, or its pad would move the latest arrival.
+set pad_room 25
+
+proc clk_leaf_arrivals {} {
+  set leaves [dict create]
+  set latest {-1e9 -1e9}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrivals [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    foreach arrival $arrivals {
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "no clock arrival at [get_full_name $pin]"
+      }
+    }
+    lassign $arrivals late early
+    set latest [list [expr {max([lindex $latest 0], $late)}] [expr {max([lindex $latest 1], $early)}]]
+    set driver ""
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "[get_full_name $pin] has an undriven clock"
+    }
+    if {[dict exists $leaves $driver]} {
+      lassign [dict get $leaves $driver] first_late first_early last_late
+      dict set leaves $driver [list [expr {min($first_late, $late)}] [expr {min($first_early, $early)}] [expr {max($last_late, $late)}]]
+    } else {
+      dict set leaves $driver [list $late $early $late]
+    }
+  }
+  return [list $latest $leaves]
+}
+
+# A driver that also feeds clock buffers or gates is no leaf, and padding it
+# would delay the branch below it too.
+proc drives_tree {inst} {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} continue
+    # the tree builder's dummy loads drive nothing
+    foreach pin [$load getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [llength [[$pin getNet] getITerms]] > 1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set padded 0
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [clk_leaf_arrivals] latest leaves
+  lassign $latest latest_late latest_early
+  set early {}
+  set inner 0
+  set crowded 0
+  dict for {leaf arrivals} $leaves {
+    lassign $arrivals first_late first_early last_late
+    if {$first_late >= $latest_late - $skew_target && $first_early >= $latest_early - $early_target} continue
+    if {[drives_tree $leaf]} {
+      incr inner
+    } elseif {$last_late > $latest_late - $pad_room} {
+      incr crowded
+    } else {
+      lappend early $leaf
+    }
+  }
+  puts [format "Leaf padding round %d: latest clk sink %.1f ps late, %.1f ps early, %d leaves to pad, %d early drivers that feed more of the tree and %d leaves too near the latest left alone" \
+    $round $latest_late $latest_early [llength $early] $inner $crowded]
+  if {![llength $early]} break
+  foreach leaf $early {
+    set input [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]
+    lassign [$leaf getLocation] x y
+    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins "[$leaf getName]/$input"] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name clkpad_$padded -net_name clkpad_$padded
+    incr padded
+  }
+  estimate_parasitics -placement
+}
+
+lassign [clk_leaf_arrivals] latest leaves
+set first_late [tcl::mathfunc::min {*}[lmap arrivals [dict values $leaves] {lindex $arrivals 0}]]
+set first_early [tcl::mathfunc::min {*}[lmap arrivals [dict values $leaves] {lindex $arrivals 1}]]
+puts [format "Leaf padding: %d buffers, clk sinks %.1f to %.1f ps late (%.1f apart), %.1f to %.1f ps early (%.1f apart)" \
+  $padded $first_late [lindex $latest 0] [expr {[lindex $latest 0] - $first_late}] \
+  $first_early [lindex $latest 1] [expr {[lindex $latest 1] - $first_early}]]
+
+# Scan chains by clock-tree leaf
+source [file dirname [info script]]/scan_reorder.tcl
+
 # Timing repair
 # Port budgets count from the mean clock arrival, which exists only once the
 # tree is built, so the constraints are read again before repair.
