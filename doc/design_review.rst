@@ -246,13 +246,13 @@ review finding. It is listed here in the same form.
      - minor
      - Built as the requirements describe it, every register-file bit takes
        six write sources and feeds six full read selects. At 28 entries that
-       is about 4,500 two-input multiplexers and 2,900 gates more (an
+       is about 4,750 two-input multiplexers and 2,900 gates more (an
        estimate from the structure) in the band beside the multipliers, and
        six loads on every bit of the one-cycle read path.
      - W0 to W3 write whole rows of four entries, port *j* into column *j*,
        and W4, W5, R4 and R5 reach only the drain queue at the top. Only the
-       queue bits keep a write select (3:1), and the drain's read selects
-       are 8-way. The estimate is in the Salalah-PC specification, section
+       queue bits keep a write select (2:1 at 28 entries), and the drain's
+       read selects are 8-way. The estimate is in the Salalah-PC specification, section
        Register file.
      - workload: three full-rate lines, each block through the row writes
        of its passes and drained through the queue, every packet compared

@@ -328,8 +328,12 @@ six 32-way read selects. W0 to W3 write one whole row of four entries a cycle,
 port *j* always into column *j*, so an entry outside the drain queue has one
 write source and no write select, since its clock gate alone decides whether it
 loads. W4, W5, R4 and R5 reach only the drain queue, the top
-8 + (``RF_ENTRIES`` mod 4) entries. A queue bit therefore chooses among three
-sources, and the drain's read selects are 8-way. R0 to R3 read any entry. The
+8 + (``RF_ENTRIES`` mod 4) entries, and the drain's read selects are 8-way.
+The drain starts every block with W4 on slot 0 and W5 on slot 1 and steps
+both by two slots, so in an even queue W4 writes only the even slots and W5
+only the odd ones, each addressed by slot / 2, and a queue bit chooses between
+two sources. An odd queue wraps onto the other parity every lap, so there both
+ports address every slot and a queue bit keeps three sources. R0 to R3 read any entry. The
 engine's schedule keeps within these limits (section Transform engine
 implementation).
 
@@ -351,18 +355,18 @@ requirements' version.
      - Design
    * - Write sources of a bit
      - 6
-     - 1, or 3 in the queue
+     - 1, or 2 in the queue
    * - Read selects fed by a bit
      - six 28-way
      - four 28-way, and two 8-way in the queue
    * - Write selects (two-input multiplexers)
      - 5,040
-     - 576
+     - 288
    * - Read selects (two-input gates)
      - 11,880
      - 9,000
 
-That is about 4,500 multiplexers and 2,900 gates fewer, against 8,321 cells for
+That is about 4,750 multiplexers and 2,900 gates fewer, against 8,321 cells for
 the whole register file as synthesised in run base (section Cells and
 register-file size). The block time is still met: the workload run measures
 1,847 cycles a block at 28 entries, against 2,000 allowed (v4 sign-off).
@@ -1109,7 +1113,7 @@ Register-file read
 
 At 32 entries the register file has 32 times 36 = 1,152 bits. Each bit feeds the
 four 32-way read selects of R0 to R3, a queue bit also the two 8-way drain
-selects, and takes one write source, or three in the queue (section Register
+selects, and takes one write source, or two in the queue (section Register
 file). A read port registers its
 5-bit address, decodes it to 32 selects, buffers each select to the 36 bits of
 its entry, picks the entry with a 32-way AND-OR tree, and registers the result.

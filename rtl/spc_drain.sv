@@ -8,7 +8,9 @@ module spc_drain
   import spc_pkg::*;
 #(
   parameter int QUEUE_ENTRIES = 8,
-  localparam int QUEUE_ADDRESS_WIDTH = $clog2(QUEUE_ENTRIES)
+  localparam int QUEUE_ADDRESS_WIDTH = $clog2(QUEUE_ENTRIES),
+  localparam int WRITE_STRIDE = QUEUE_ENTRIES % 2 == 0 ? 2 : 1,
+  localparam int WRITE_ADDRESS_WIDTH = $clog2(QUEUE_ENTRIES / WRITE_STRIDE)
 ) (
   input  logic clk,
   input  logic reset,
@@ -30,7 +32,7 @@ module spc_drain
 
   // Queue in the register file
   output logic [1:0] rf_write_enable,
-  output logic [1:0][QUEUE_ADDRESS_WIDTH-1:0] rf_write_address,
+  output logic [1:0][WRITE_ADDRESS_WIDTH-1:0] rf_write_address,
   output logic [1:0][35:0] rf_write_data,
   output logic [1:0] rf_read_enable,
   output logic [1:0][QUEUE_ADDRESS_WIDTH-1:0] rf_read_address,
@@ -162,7 +164,12 @@ module spc_drain
   end
 
   assign rf_write_enable = {2{landing}};
-  assign rf_write_address = land_slot;
+
+  // Slots step by two from 0 and 1, so with an even queue port p stays on
+  // slots of parity p and the register file takes only slot / 2
+  for (genvar port = 0; port < 2; port++) begin : g_write_address
+    assign rf_write_address[port] = WRITE_ADDRESS_WIDTH'(land_slot[port] / WRITE_STRIDE);
+  end
 
   always_ff @(posedge clk) begin
     if (load) begin

@@ -12,7 +12,8 @@ module spc_engine
   localparam int ADDRESS_WIDTH = $clog2(ENTRIES),
   localparam int ROW_WIDTH = $clog2(ENTRIES / 4),
   localparam int QUEUE_ENTRIES = 8 + ENTRIES % 4,
-  localparam int QUEUE_ADDRESS_WIDTH = $clog2(QUEUE_ENTRIES)
+  localparam int QUEUE_ADDRESS_WIDTH = $clog2(QUEUE_ENTRIES),
+  localparam int QUEUE_WRITE_WIDTH = $clog2(QUEUE_ENTRIES % 2 == 0 ? QUEUE_ENTRIES / 2 : QUEUE_ENTRIES)
 ) (
   input  logic clk,
   input  logic reset,
@@ -198,7 +199,7 @@ module spc_engine
   // Register file
   logic [3:0][35:0] operand;
   logic [1:0] queue_write_enable;
-  logic [1:0][QUEUE_ADDRESS_WIDTH-1:0] queue_write_address;
+  logic [1:0][QUEUE_WRITE_WIDTH-1:0] queue_write_address;
   logic [1:0][35:0] queue_write_data;
   logic [1:0] queue_read_enable;
   logic [1:0][QUEUE_ADDRESS_WIDTH-1:0] queue_read_address;

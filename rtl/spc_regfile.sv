@@ -3,9 +3,10 @@
 // which opens only when a port writes it. Ports 0 to 3 write a row of four
 // entries at once, port j always column j, and read any entry; they carry the
 // butterfly's operands. The two drain ports reach only the top QUEUE_ENTRIES
-// entries, which the drain uses as its queue. A read takes one cycle: the
-// address comes straight from a flop, and the selected entry is registered in
-// the port's operand flop.
+// entries, which the drain uses as its queue. With an even queue, drain port 0
+// writes only the even slots and drain port 1 only the odd ones. A read takes
+// one cycle: the address comes straight from a flop, and the selected entry is
+// registered in the port's operand flop.
 module spc_regfile
   import spc_pkg::*;
 #(
@@ -15,6 +16,8 @@ module spc_regfile
   localparam int ADDRESS_WIDTH = $clog2(ENTRIES),
   localparam int ROW_WIDTH = $clog2(ROWS),
   localparam int QUEUE_ADDRESS_WIDTH = $clog2(QUEUE_ENTRIES),
+  localparam int DRAIN_STRIDE = QUEUE_ENTRIES % 2 == 0 ? 2 : 1,
+  localparam int DRAIN_WRITE_WIDTH = $clog2(QUEUE_ENTRIES / DRAIN_STRIDE),
   localparam int WIDTH = 2 * OPERAND_WIDTH
 ) (
   input  logic clk,
@@ -31,7 +34,7 @@ module spc_regfile
 
   // Drain ports 4 and 5
   input  logic [1:0] drain_write_enable,
-  input  logic [1:0][QUEUE_ADDRESS_WIDTH-1:0] drain_write_address,
+  input  logic [1:0][DRAIN_WRITE_WIDTH-1:0] drain_write_address,
   input  logic [1:0][WIDTH-1:0] drain_write_data,
   input  logic [1:0] drain_read_enable,
   input  logic [1:0][QUEUE_ADDRESS_WIDTH-1:0] drain_read_address,
@@ -63,10 +66,27 @@ module spc_regfile
       assign hit = 1'b0;
     end
 
-    if (index >= QUEUE_BASE) begin : g_queue
+    // With an even queue, slot s is written only by drain port s % 2, at
+    // address s / 2. Only that port's select is built, since synthesis keeps
+    // the modules apart and would not fold a constant address bit from the
+    // drain.
+    if (index >= QUEUE_BASE && DRAIN_STRIDE == 2) begin : g_queue_half
+      localparam int SLOT = index - QUEUE_BASE;
+      localparam int PORT = SLOT % 2;
+
+      assign drain_hit[PORT] = drain_write_enable[PORT] & (drain_write_address[PORT] == DRAIN_WRITE_WIDTH'(SLOT / 2));
+      assign drain_hit[1 - PORT] = 1'b0;
+      if (index < 4 * ROWS) begin : g_shared
+        assign data = drain_hit[PORT] ? drain_write_data[PORT] : write_data[index % 4];
+      end else begin : g_only
+        assign data = drain_write_data[PORT];
+      end
+    end else if (index >= QUEUE_BASE) begin : g_queue
+      // An odd queue wraps onto the other parity every lap, so both drain
+      // ports reach every slot
       for (genvar port = 0; port < 2; port++) begin : g_port
         assign drain_hit[port] = drain_write_enable[port]
-                                 & (drain_write_address[port] == QUEUE_ADDRESS_WIDTH'(index - QUEUE_BASE));
+                                 & (drain_write_address[port] == DRAIN_WRITE_WIDTH'(index - QUEUE_BASE));
       end
       if (index < 4 * ROWS) begin : g_shared
         assign data = drain_hit[0] ? drain_write_data[0] : drain_hit[1] ? drain_write_data[1] : write_data[index % 4];

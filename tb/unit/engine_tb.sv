@@ -6,6 +6,7 @@ module engine_tb;
   localparam int BLOCKS = 14;
   localparam int POINTS = 512;
   localparam int TIMING_BLOCKS = 10;
+  localparam int QUEUE_ENTRIES = 8 + ENTRIES % 4;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
@@ -258,6 +259,23 @@ module engine_tb;
     end
   end
 
+  // Drain write parity. With an even queue the register file takes only
+  // slot / 2 from drain port p, which lands right only on slots of parity p.
+  int parity_errors = 0;
+
+  always @(posedge clk) begin
+    if (!reset && QUEUE_ENTRIES % 2 == 0 && dut.u_drain.landing) begin
+      for (int port = 0; port < 2; port++) begin
+        if (int'(dut.u_drain.land_slot[port]) % 2 != port) begin
+          if (parity_errors < 10) begin
+            $display("drain port %0d lands on queue slot %0d", port, dut.u_drain.land_slot[port]);
+          end
+          parity_errors++;
+        end
+      end
+    end
+  end
+
   // Pass results in the working SRAMs, for diagnosis
   function automatic int location(input int pass, input int position);
     logic [8:0] p;
@@ -371,7 +389,7 @@ module engine_tb;
       span = accept_cycle[accept_cycle.size() - 1] - accept_cycle[2];
       $display("block cycles %0d at %0d entries", span / (longint'(accept_cycle.size()) - 3), ENTRIES);
     end
-    errors += pass_errors;
+    errors += pass_errors + parity_errors;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
