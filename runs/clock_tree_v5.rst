@@ -12,10 +12,8 @@ with the settings on make's command line and a copy of ``post_cts.tcl`` that
 pads the leaves and sources ``flow/scripts/scan_reorder.tcl`` ahead of timing
 repair. The figures below come from the tree stage (``4_cts.odb``), with
 placement parasitics and M5 clock wires, from ``scripts/check_clock_tree.tcl``
-unless another source is named. Nothing of v5ct has been routed yet, and
-run v5's own flow does not contain these changes: the padding, the reorder
-script and the tree settings are kept on the branch ``next-clock-tree`` for
-the next run.
+unless another source is named. Nothing of v5ct has been routed; run v5's
+own flow does not hold these changes, and run v6's does.
 
 Why the stock tree misses
 -------------------------
