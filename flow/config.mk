@@ -93,6 +93,12 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export PROJECT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# Slew margin
+# Every repair_design of the flow (placement, global routing) leaves 20% of
+# the slew limit for the wires that extraction then finds. Without it (run
+# v5) the routed block had 75 pins over on three nets, 1 to 27 ps.
+export SLEW_MARGIN = 20
+
 # Routing
 # pre_global_route.tcl lowers the global router's capacity on M2 and M3,
 # which carry the cells' pin access, so that global routes climb to M4 to M7.
@@ -101,6 +107,7 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 32
 
 # Final report
