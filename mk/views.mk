@@ -85,5 +85,7 @@ signoff:
 
 signoff-steps: views .WAIT signoff-full .WAIT own-checks scan-check check-views
 
+# The run records its main figures in runs/signoff.csv, which the release
+# run then compares with.
 signoff-full:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full -j 8
