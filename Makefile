@@ -22,6 +22,9 @@ help:
 	@echo "make scan-check  scan shift simulation of every chain (ODB=, CHAINS=)"
 	@echo "make signoff     flow to GDS, views, the full signoff run and the project's own checks"
 	@echo "make floorplan-picture  macros, units and pins of a placed database (ODB=, PICTURE=)"
+	@echo "make check-views  read the hand-off views back against the final database"
+	@echo "make views-commit copy the LEF and both Liberty files into views/"
+	@echo "make leakage     leakage of the final database at SS, an estimate"
 
 # Model and cases
 model-test:

@@ -83,9 +83,17 @@ signoff:
 	$(MAKE) final
 	$(MAKE) -k signoff-steps
 
-signoff-steps: views .WAIT signoff-full .WAIT own-checks scan-check check-views
+signoff-steps: views .WAIT signoff-full .WAIT own-checks scan-check check-views leakage
 
 # The run records its main figures in runs/signoff.csv, which the release
 # run then compares with.
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full -j 8
+
+# Leakage at SS
+# Sign-off takes power at the typical corner; this is the slow corner's
+# leakage from its Liberty, an estimate (scripts/report_leakage.tcl).
+.PHONY: leakage
+leakage:
+	@mkdir -p build/checks
+	set -o pipefail; DATABASE=$(FINAL_DATABASE) CORNER=slow openroad -no_init -exit scripts/report_leakage.tcl 2>&1 | tee build/checks/leakage_ss.log

@@ -148,14 +148,29 @@ foreach clock {clk hclk} {
     puts [format "$clock SRAMs from the register mean  %+.1f to %+.1f ps" \
       [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   }
+  if {$clock eq "clk"} {
+    set all_sinks [concat $registers $srams]
+    set spread [expr {[tcl::mathfunc::max {*}$all_sinks] - [tcl::mathfunc::min {*}$all_sinks]}]
+  }
 }
 
-# No limit is set on these figures, so only missing data fails
+# The clk spread over every register and SRAM clock pin is held to the
+# specification's target (section Clock tree), 50 ps at SS and at FF.
+# SKEW_TARGET_PS sets another bound, to see the check fail. The other
+# figures have no limit, so only missing data fails them.
+set skew_target [expr {[info exists ::env(SKEW_TARGET_PS)] ? $::env(SKEW_TARGET_PS) : 50}]
+if {[info exists spread]} {
+  set verdict [expr {$spread <= $skew_target ? "within" : "over"}]
+  puts [format "clk spread, registers and SRAMs  %.1f ps, %s the target of %s ps" $spread $verdict $skew_target]
+  if {$spread > $skew_target} {
+    lappend failures [format "clk spread %.1f ps over the target of %s ps" $spread $skew_target]
+  }
+}
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 19] {
     puts "  $failure"
   }
-  puts "CLOCK TREE CHECK FAIL: [llength $failures] missing figures at the $corner corner"
+  puts "CLOCK TREE CHECK FAIL: [llength $failures] failures at the $corner corner"
   exit 1
 }
-puts "CLOCK TREE CHECK PASS: figures reported at the $corner corner"
+puts "CLOCK TREE CHECK PASS: figures reported, clk spread within target at the $corner corner"
