@@ -27,9 +27,9 @@ On v5's tree the check reads::
     clk registers   7156 pins  min  262.8  mean  278.4  max  313.1  skew   50.3 ps
     clk SRAMs         10 pins  min  278.0  mean  298.8  max  320.0  skew   42.0 ps
 
-With the SRAM pins the spread is 61.5 ps at SS and 57.2 ps at FF. We traced
-the earliest and latest pins of each branch back to the root in a scratch
-OpenROAD session (same parasitics, SS). Within a leaf the sinks lie 1 ps
+With the SRAM pins the spread is 61.5 ps at SS and 57.2 ps at FF. A scratch
+OpenROAD session (same parasitics, SS) traced the earliest and latest pins
+of each branch back to the root. Within a leaf the sinks lie 1 ps
 apart (median), so the spread is between leaves, and it has four causes:
 
 * The last level of the register H-tree drives up to 15 leaf buffers

@@ -208,8 +208,8 @@ to V3 the cells' 40.1 mA. SRAM 0 alone draws 10.8 mA on each rail.
 
 With the old grid, 21 of VSS's 31.7 mV were spent by M8. In sign-off's
 network, the piece of M9 strap that holds a feed point joins the rest of the
-grid only at the next M8 crossing of its net to the north. We found no
-resistor to the crossing on the south side at any feed point we looked at.
+grid only at the next M8 crossing of its net to the north. None of the feed
+points read had a resistor to a crossing on the south side.
 VSS's M8 straps (7.16 + 20k um) passed 10 um north of the feed rows, so each
 VSS feed current first ran 9 um along a 1.6 um strap, which gave 13.2 mV at
 the crossing north of (132.16, 97.22) um. VDD's M8 straps (17.16 + 20k um)
