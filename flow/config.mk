@@ -94,10 +94,14 @@ export PROJECT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # Slew margin
-# Every repair_design of the flow (placement, global routing) leaves 20% of
-# the slew limit for the wires that extraction then finds. Without it (run
-# v5) the routed block had 75 pins over on three nets, 1 to 27 ps.
-export SLEW_MARGIN = 20
+# Every repair_design of the flow (placement, global routing and the slew
+# repair of flow/scripts/repair_slew.tcl) leaves this share of the slew
+# limit for the wire that extraction then finds. With no margin (run v5) the
+# routed block had 75 pins over on three nets, 1 to 27 ps. With 20% (run v6)
+# it had 14, on one select net of 123 loads in the output stage
+# (u_output's shift position), whose far loads read 244 ps at global
+# routing and 326 ps extracted, 33% more. 30% covers an error of 43%.
+export SLEW_MARGIN = 30
 
 # Routing
 # pre_global_route.tcl lowers the global router's capacity on M2 and M3,

@@ -6,15 +6,17 @@
 # Nets held constant
 # repair_design passes over every net whose driver the timer holds at a
 # constant, as it does a tie cell's, but the slew checks still judge those
-# nets. Synthesis keeps the drain and the register file apart, so the drain's
-# constant write address bits (port 0 lands only on even queue slots, port 1
-# only on odd) reach the register file's write selects through gates that
-# nothing folds, and each select spans 36 data muxes. The resizer's own net
-# repair is run on each such net instead.
+# nets. Until the drain's write ports were split by queue parity (run v6),
+# its constant write address bits reached 16 of the register file's write
+# selects, each spanning 36 data muxes; 179 such nets remain in run v6, none
+# of them a select. The resizer's own net repair is run on each such net
+# instead.
 #
-# The 20% margin is for extraction, which put about 20% more wire on these
-# nets than the placement estimate did in run v4.
-set slew_margin 20
+# The margin is the flow's SLEW_MARGIN, for the wire that extraction finds
+# beyond the estimate: about 20% more on these nets in run v4, and 33% more
+# slew at the far loads of a 123-load net in run v6 (244 ps at global
+# routing, 326 ps extracted).
+set slew_margin $::env(SLEW_MARGIN)
 
 set constant_nets {}
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction==output"] {
