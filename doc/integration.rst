@@ -21,7 +21,7 @@ Hand-off views
 
 ``make views`` writes every view from the final database into
 ``build/views``, one OpenROAD session a view, and ``make check-views`` then
-reads them back as we expect the SoC flow to read them. Only the LEF and the
+reads them back as an SoC flow reads them. Only the LEF and the
 two Liberty files are kept in the repository (``views/``, copied there by
 ``make views-commit``), and sign-off's ``rebuilt`` check holds them equal to
 what the run rebuilds.
@@ -83,7 +83,7 @@ left corner. The LEF gives no symmetry, and the views are written for the
      - 305.64 x 150.66 um, 2.16 um from each edge
      - v4
 
-We place both instances in ``R0``, so that each has its beamformer input on
+Both instances are meant to be placed in ``R0``, so that each has its beamformer input on
 the west, its output stream on the east and its AHB port and clocks on the
 north. A mirrored instance is electrically the same netlist, and its models
 stay valid, but its pins change edge (``MY`` puts the beamformer input on the
@@ -114,8 +114,8 @@ Routing over the block
      - the straps are the pins ``VDD`` and ``VSS``
 
 The SoC must not route on M1 to M7 over the block. On M8 and M9 the straps
-leave 2.2 um gaps, which the LEF keeps open, but we expect the SoC to use M8
-and M9 over the block only for its supply, which lands on the M9 straps.
+leave 2.2 um gaps, which the LEF keeps open, but the SoC should use M8 and
+M9 over the block only for its supply, which lands on the M9 straps.
 
 
 Pins
@@ -291,7 +291,7 @@ is synchronous to ``hclk`` as AMBA defines it. The SoC must assert and release
 it on ``hclk`` and hold it for at least one rising ``hclk`` edge, because the
 block has no release synchronizer on that side.
 
-At power-up we expect this order:
+At power-up the block expects this order:
 
 #. VDD up, ``test_mode`` and ``scan_en`` at 0.
 #. ``clk`` and ``hclk`` running, with both resets low.
@@ -369,8 +369,8 @@ Three limits follow, and the SoC must allow for them:
   time ``rst_n`` from the model.
 
 Flat timing of the SoC with each instance's netlist and SPEF (``read_spef
--path`` for each instance) has none of these limits, and it is the way we
-recommend for hold sign-off at the top.
+-path`` for each instance) has none of these limits, and it is the
+recommended way to sign off hold at the top.
 
 The table gives, for each interface, how much the models are optimistic
 against the block's own timing with its sign-off derates, and how far the

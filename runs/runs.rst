@@ -79,17 +79,6 @@ until a stage reports them. Area is the standard-cell area after the stage
      - 11,147
      - `Run v3 <v3.rst>`_
 
-Function runs (bench, coverage, mutants) are recorded in
-`First sign-off runs of the testbench, coverage and mutants
-<first_function_runs.rst>`_.
-
-CI on a clean clone of commit ac6fb1e (``bash .ci/run`` with an empty HOME)
-passed in 34 minutes: the model's checks, the cases unchanged, the documents,
-the reset check, lock, design, bench, coverage and mutants, the flow through
-global placement with its checks, the early sign-off run (lock, placement,
-exceptions, constrained and sdc passed in both modes) and the floorplan and
-scan check. Synthesis took about 8 minutes of it and global placement about 9.
-
    * - v4
      - 9b7195b (flow of 72ecd21: density 0.56, hold margin 10 ps with hold
        buffers, lower M2 and M3 global capacity)
@@ -104,3 +93,28 @@ scan check. Synthesis took about 8 minutes of it and global placement about 9.
      - 0 router violations after 7 passes
      - 10,613
      - `Run v4 <v4.rst>`_
+
+   * - v5
+     - 92c2f3d (flow of 0d5d4d8: denser upper grid, slew repair of
+       constant-held nets, timing ECO)
+     - final database and GDS; the sign-off run was lost with the machine
+     - -18.0 after the tree (``scan_en``), +0.16 after global routing;
+       -29.16 in the ECO's extraction (flow SDC, endpoint not read)
+     -
+     - 3,186 hold buffers at the tree and 415 at global routing; the ECO
+       took FF hold from -9.06 to +5.00 ps with 20 cells swapped to RVT
+     - 0 at global routing
+     - 0 router violations after 5 passes
+     - 10,620
+     - `Run v5 <v5.rst>`_
+
+Function runs (bench, coverage, mutants) are recorded in
+`First sign-off runs of the testbench, coverage and mutants
+<first_function_runs.rst>`_.
+
+CI on a clean clone of commit ac6fb1e (``bash .ci/run`` with an empty HOME)
+passed in 34 minutes: the model's checks, the cases unchanged, the documents,
+the reset check, lock, design, bench, coverage and mutants, the flow through
+global placement with its checks, the early sign-off run (lock, placement,
+exceptions, constrained and sdc passed in both modes) and the floorplan and
+scan check. Synthesis took about 8 minutes of it and global placement about 9.
