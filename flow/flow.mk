@@ -86,8 +86,12 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/route.hash
 	$(ORFS) NUM_CORES=12 do-5_2_route
 
 # The timing ECO on the routed database takes the place of the fill step
+# It runs in three sessions (flow/scripts/eco.tcl), so that no database is
+# written after an extraction.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.hash
-	$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_swap ECO_STEP=swap
+	$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_apply ECO_STEP=apply
+	$(ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_report ECO_STEP=report
 	$(ORFS) do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.hash

@@ -1,21 +1,68 @@
 # Timing ECO on the routed database
 # Detailed routing leaves the last picoseconds of hold that only the
-# extracted wires show. This stage extracts the routed block, mends hold by
-# swapping cells for their slower twins of another threshold voltage, places
-# the fill and extracts again. It reads 5_2_route.odb and writes
-# 5_3_fillcell.odb in place of the flow's own fill step.
+# extracted wires show. This stage mends hold by swapping cells for their
+# slower twins of another threshold voltage, places the fill, and extracts
+# again. It reads 5_2_route.odb and writes 5_3_fillcell.odb in place of the
+# flow's own fill step.
 #
 # The twins share their footprint and pins, so no wire moves and nothing is
 # rerouted. An ECO that inserted buffers and rerouted the touched nets
 # (run v5's first attempt) sent the incremental detailed route into 915,452
 # violations at half of its first pass, so it was stopped.
+#
+# extract_parasitics drops the router's patch wires from the database it
+# runs on, and run v6 wrote its result after extracting: sign-off then found
+# 23,424 M2 minimum-area and 6,527 corner-spacing violations. The stage
+# therefore runs in three sessions, chosen by ECO_STEP (the first two end
+# the session with exit once done):
+#   swap    extract the routed database, choose the swaps, write them to
+#           5_eco_swaps.txt; the database is not written
+#   apply   read the routed database again, make the swaps, place the fill
+#           and write 5_3_fillcell.odb, with no extraction
+#   report  extract 5_3_fillcell.odb and report its timing and slew; the
+#           database is not written
 
 if {![info exists ::env(FILL_CELLS)] || ![info exists ::env(RCX_RULES)]} {
   error "the ECO needs FILL_CELLS and RCX_RULES from the platform"
 }
+if {![info exists ::env(ECO_STEP)] || $::env(ECO_STEP) ni {swap apply report}} {
+  error "ECO_STEP must be swap, apply or report"
+}
+set step $::env(ECO_STEP)
+set swap_file $::env(RESULTS_DIR)/5_eco_swaps.txt
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+if {$step eq "report"} {
+  load_design 5_3_fillcell.odb 5_1_grt.sdc
+} else {
+  load_design 5_2_route.odb 5_1_grt.sdc
+}
 set block [ord::get_db_block]
+
+# Apply: the swaps chosen on the extracted copy, then the fill
+if {$step eq "apply"} {
+  set file [open $swap_file]
+  set swaps [split [string trim [read $file]] "\n"]
+  close $file
+  set count 0
+  foreach line $swaps {
+    if {$line eq ""} continue
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "ECO swap list names $name or $master_name, which the database does not hold"
+    }
+    if {![$inst swapMaster $master]} {
+      error "ECO could not swap $name to $master_name"
+    }
+    incr count
+  }
+  puts "ECO cells swapped: $count"
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+  exit
+}
 
 # Constraints as after the tree
 set ::clock_tree_built 1
@@ -64,9 +111,19 @@ proc swap_to {inst lib_cell} {
   replace_cell [get_cells [$inst getName]] $lib_cell
 }
 
+# Report: the written result, extracted
+if {$step eq "report"} {
+  extract_both_corners $::env(RESULTS_DIR)/5_eco_after.spef
+  report_eco_timing after
+  report_check_types -max_slew -max_capacitance -violators
+  exit
+}
+
+# Swap: choose on the extracted routed database
 extract_both_corners $::env(RESULTS_DIR)/5_eco_before.spef
 report_eco_timing before
 report_check_types -max_slew -max_capacitance -violators
+set swaps {}
 
 # Hold
 # On each fast-corner path under the margin, the first data-path cell from
@@ -112,6 +169,7 @@ for {set round 1} {$round <= 4} {incr round} {
         continue
       }
       puts "ECO hold: $name to [get_name $twin] for $endpoint"
+      dict set swaps $name [get_name $twin]
       incr count
       break
     }
@@ -123,10 +181,10 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "ECO hold endpoints left under $hold_margin ps at FF: [llength [hold_endpoints $hold_margin]]"
 puts "ECO cells swapped for hold: $swapped_for_hold"
 
-# Fill and the result
-filler_placement $::env(FILL_CELLS)
-check_placement
-extract_both_corners $::env(RESULTS_DIR)/5_eco_after.spef
-report_eco_timing after
-report_check_types -max_slew -max_capacitance -violators
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+# The swaps, in the order made; a cell swapped twice keeps its last twin
+set file [open $swap_file w]
+dict for {name master} $swaps {
+  puts $file [list $name $master]
+}
+close $file
+puts "ECO swap list: [dict size $swaps] cells in $swap_file"

@@ -42,6 +42,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A leaf takes one SRAM clock pin at most. Each pin loads its leaf as much
+# as about 40 register clock pins, and in run v6 the two pins of working
+# SRAM 0 on one leaf put its far registers at 76 ps of clock slew at TT.
+set sram_leaves {}
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root
   set pin_box [$iterm getBBox]
@@ -53,6 +57,7 @@ foreach entry $::sram_clock_pins {
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best ne "" && $distance >= $best_distance} continue
+    if {[dict exists $sram_leaves [$inst getName]]} continue
     if {![ungated_register_leaf $inst $root]} continue
     set best $inst
     set best_distance $distance
@@ -60,6 +65,7 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "no ungated register leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+  dict set sram_leaves [$best getName] 1
   set leaf_net [[$best findITerm Y] getNet]
   $iterm connect $leaf_net
   puts [format "SRAM clock %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf_net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
