@@ -1224,8 +1224,9 @@ Power and IR drop
 -----------------
 
 For the IR analysis the macros are taken at the following powers. The cell
-power comes from the workload run on the final netlist, which has not been run
-yet.
+power comes from the workload run on the final netlist, inside sign-off's
+``power`` and ``ir`` checks (81.4 mW in all at the typical corner in run v6's
+sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -1436,12 +1437,15 @@ M4, so signals cross them on M5 to M7.
 Power grid
 ----------
 
-The grid has followpins on M1 and M2 along the cell rows, straps on M5 and M6,
-and a mesh on M8 and M9. M6 and M8 both run horizontally, so sparse M7 straps
-(0.544 um wide, 20 um pitch) join them. The M9 straps (1.6 um, one per net
-every 40 um) are the block's supply pins. The macros
-bring their supply pins out on M4, and the M5 straps that cross them connect to
-those pins.
+The grid has followpins on M1 and M2 along the cell rows, straps on M5, M6
+and M7 at a pitch of 5.4 um, and a mesh on M8 and M9. M6 and M8 both run
+horizontally, and the M7 straps (0.544 um wide) join them. Each net has an M8
+and an M9 strap 1.8 um wide every 8 um, and the M9 straps are the block's
+supply pins. The macros bring their supply pins out on M4, and the M5 straps
+that cross them connect to those pins. Run v4's sparser grid (M7 and M8 every
+20 um, M9 1.6 um every 40 um) dropped 4.53% on VSS; this grid, from run v5
+on, dropped 1.61% on VSS and 2.34% on VDD in run v6's sign-off (Static IR
+drop of the new power grid, and Run v6, in runs/).
 
 IR analysis
 -----------

@@ -108,6 +108,23 @@ until a stage reports them. Area is the standard-cell area after the stage
      - 10,620
      - `Run v5 <v5.rst>`_
 
+   * - v6
+     - 36373df, drain write ports by queue parity (flow of 784867d: clock
+       gates clustered, leaves padded, scan reordered by leaf, 20% slew
+       margin, slew repair after global routing)
+     - final database and GDS; full sign-off run (``make signoff`` on a
+       clean checkout)
+     - +0.04 after the tree, +0.05 after global routing; sign-off: +4.7 at
+       SS
+     - 0 at sign-off
+     - 195 hold buffers at the tree and 172 at global routing; the ECO
+       took FF hold from -2.57 to +5.14 ps with 22 swaps; sign-off: +5.1 ps
+     - 0 at global routing
+     - 0 router violations after 8 passes; sign-off: 23,424 M2
+       minimum-area violations, the router's patches lost in the ECO
+     - 10,395 (sign-off)
+     - `Run v6 <v6.rst>`_
+
 Function runs (bench, coverage, mutants) are recorded in
 `First sign-off runs of the testbench, coverage and mutants
 <first_function_runs.rst>`_.

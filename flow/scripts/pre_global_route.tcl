@@ -9,14 +9,11 @@ set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5-M7 0.15
 
-# Clock nets on M5 to M7
-# pre_cts.tcl sizes the tree with M5's wire resistance, but the platform lets
-# clock nets route from M4, and in run v6 the leaf nets ran on M2 and M3
-# between their sinks (clknet_leaf_89_clk_regs: 30 vias on M2 and M3 and
-# nothing above M4). Sign-off read up to 81.7 ps of clock slew at TT on 45
-# register clock pins against 60 ps. From M5 the global router puts the
-# trunks of those leaves on M5 and M6, and only the drops to the pins below.
-set_routing_layers -clock M5-M7
+# Clock nets stay on the platform's M4 to M7. Run v7 restricted them to M5
+# to M7, after run v6's leaf nets had run on M2 and M3 between their sinks,
+# and global routing then overflowed over the register file, where the 28
+# gated clocks of its entries met on M6 (capacity 18, usage 206 in one
+# tile) and its extra iterations did not end the overflow.
 
 # Slew repair
 # repair_design passes over the register file's write selects, which the
