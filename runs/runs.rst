@@ -125,6 +125,18 @@ until a stage reports them. Area is the standard-cell area after the stage
      - 10,395 (sign-off)
      - `Run v6 <v6.rst>`_
 
+   * - v7
+     - 36373df (flow of 02af2a8: 30% slew margin, ECO in three sessions,
+       one SRAM clock pin a leaf, clock nets on M5 to M7)
+     - global routing, stopped with overflow over the register file
+     - +0.08 after the tree
+     -
+     - 1,281 hold buffers at the tree
+     - 188 in one tile after 29 extra iterations
+     -
+     -
+     - `Run v7 <v7.rst>`_
+
 Function runs (bench, coverage, mutants) are recorded in
 `First sign-off runs of the testbench, coverage and mutants
 <first_function_runs.rst>`_.

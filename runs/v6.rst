@@ -173,8 +173,9 @@ sinks read 62 to 82 ps. The one leaf read in the final DEF,
 with M5's resistance. Global
 routing of the tree's database with ``set_routing_layers -clock M5-M7``
 moved that leaf's guides from M4 (30) and M5 (11) to M4 (18), M5 (31) and
-M6 (13). Run v7 routes clock nets from M5 and puts at most one SRAM clock
-pin on a leaf.
+M6 (13). Run v7 routed clock nets from M5 and put at most one SRAM clock
+pin on a leaf; its global routing overflowed (`Run v7 <v7.rst>`_), and run
+v8 keeps only the second change.
 
 Own checks
 ----------
