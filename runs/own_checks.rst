@@ -81,6 +81,20 @@ and with the last flop of chain 7 dropped from the chain list::
     FAIL netlist registers in no chain: 1, such as ['u_fabric_regs/access_result[19]$_DFFE_PP_']
     SCAN SHIFT FAIL: 2 failures
 
+The clock-tree check holds the ``clk`` spread over the registers and SRAM
+clock pins to the specification's 50 ps target since run v6. On run v6's
+final database it failed at the slow corner and passed at the fast one::
+
+    clk spread, registers and SRAMs  77.8 ps, over the target of 50 ps
+    CLOCK TREE CHECK FAIL: 1 failures at the slow corner
+    clk spread, registers and SRAMs  45.8 ps, within the target of 50 ps
+    CLOCK TREE CHECK PASS: figures reported, clk spread within target at the fast corner
+
+The leakage report (``make leakage``, run v6 on) stops on a missing
+database::
+
+    LEAKAGE REPORT FAIL: no database at /nonexist
+
 A constant-register check (``make check-constant-registers``) stood in for
 sign-off's ``rtl`` random runs until those registers got a reset (commit
 92c2f3d). Sign-off's ``rtl`` check then passed on run v5's floorplan netlist
@@ -95,8 +109,9 @@ Limits of these checks
 
 * The utilization check holds any database to within 5 points of 54%, which
   suits the floorplan but not necessarily a routed database after repair.
-* The clock-tree check reports skew and insertion delay and fails only on
-  missing data: the specification gives no limit for them.
+* The clock-tree check holds only the ``clk`` spread to a limit (50 ps, the
+  specification's section Clock tree); insertion delay, the SRAM offsets and
+  the ``hclk`` skew are reported with no limit.
 * The register-file check finds its flops by name and covers the engine's
   read ports, not the drain's.
 * The loop testbench runs at 28 entries with the drain always ready, and reads

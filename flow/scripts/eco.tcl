@@ -1,8 +1,8 @@
 # Timing ECO on the routed database
-# Detailed routing leaves the last picoseconds of hold that only the
-# extracted wires show. This stage mends hold by swapping cells for their
-# slower twins of another threshold voltage, places the fill, and extracts
-# again. It reads 5_2_route.odb and writes 5_3_fillcell.odb in place of the
+# Detailed routing leaves the last picoseconds of hold and setup that only
+# the extracted wires show. This stage mends hold by swapping cells for their
+# slower twins of another threshold voltage and setup by swapping them for
+# their faster twins, places the fill, and extracts again. It reads 5_2_route.odb and writes 5_3_fillcell.odb in place of the
 # flow's own fill step.
 #
 # The twins share their footprint and pins, so no wire moves and nothing is
@@ -180,6 +180,74 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "ECO hold endpoints left under $hold_margin ps at FF: [llength [hold_endpoints $hold_margin]]"
 puts "ECO cells swapped for hold: $swapped_for_hold"
+
+# Setup
+# On each slow-corner path under the setup margin, the data-path cells from
+# the launch end that have a faster twin (SLVT) take it, one at a time, until
+# the path meets the margin. A swap is taken back if it leaves the endpoint
+# worse or a hold path through the cell under the hold margin at the fast
+# corner. Paths from the scan ports are left out: the flow leaves scan_en
+# free, and sign-off holds it by case analysis. Run v8's routed database had
+# one functional path at -3.69 ps, from a register-file read register on a
+# late leaf into a multiplier.
+set setup_margin 2
+set swapped_for_setup 0
+proc setup_endpoints {margin} {
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+    set pins [[$path_end path] pins]
+    set start [get_full_name [lindex $pins end]]
+    if {[string match scan_* $start] || [string match test_mode* $start]} continue
+    lappend endpoints [get_full_name [lindex $pins 0]]
+  }
+  return $endpoints
+}
+proc endpoint_setup_slack {endpoint} {
+  set path_end [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins $endpoint] -group_path_count 1] 0]
+  if {$path_end eq ""} {
+    return 1.0
+  }
+  return [$path_end slack]
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  set count 0
+  set endpoints [setup_endpoints $setup_margin]
+  puts "ECO setup round $round: [llength $endpoints] endpoints under $setup_margin ps at SS"
+  foreach endpoint $endpoints {
+    set path_end [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins $endpoint] -group_path_count 1] 0]
+    if {$path_end eq "" || [$path_end slack] >= $setup_margin * 1e-12} continue
+    set candidates {}
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL" || [$db_pin isInputSignal] || [sta::is_clock $pin]} continue
+      lappend candidates [[$db_pin getInst] getName]
+    }
+    foreach name $candidates {
+      set before [endpoint_setup_slack $endpoint]
+      if {$before >= $setup_margin * 1e-12} break
+      set inst [$block findInst $name]
+      set twin [vt_twin $inst SL]
+      if {$twin eq ""} continue
+      set old_cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+      swap_to $inst $twin
+      set after [endpoint_setup_slack $endpoint]
+      set hold_path [find_timing_paths -path_delay min -scenes fast -through [get_cells $name] -group_path_count 1]
+      if {$after <= $before || ([llength $hold_path] && [[lindex $hold_path 0] slack] < $hold_margin * 1e-12)} {
+        swap_to $inst $old_cell
+        continue
+      }
+      puts [format "ECO setup: %s to %s for %s, %.2f to %.2f ps" $name [get_name $twin] $endpoint [expr {$before * 1e12}] [expr {$after * 1e12}]]
+      dict set swaps $name [get_name $twin]
+      incr count
+    }
+  }
+  puts "ECO setup round $round: $count cells swapped to SLVT"
+  incr swapped_for_setup $count
+  if {$count == 0} break
+}
+puts "ECO setup endpoints left under $setup_margin ps at SS: [llength [setup_endpoints $setup_margin]]"
+puts "ECO cells swapped for setup: $swapped_for_setup"
 
 # The swaps, in the order made; a cell swapped twice keeps its last twin
 set file [open $swap_file w]
