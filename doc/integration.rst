@@ -10,10 +10,11 @@ flat ASAP7 hard macro (``salalah_pc``), closed at 1.0 GHz at SS (0.63 V,
 registers is given in the Salalah-PC interface document, and the design
 behind them in the Salalah-PC specification.
 
-The block is not signed off yet. The figures below come from run v4, the last
-run taken through sign-off, and each table names its run. Run v4 has the
-older power grid (M9 straps every 40 um), and the grid of this release has so
-far been measured only on run v4's cells.
+This is release 1.0 of the block (README, section Release 1.0). It is not
+signed off: sign-off's ``clocks`` check finds 55 register clock pins of the
+register file over the 60 ps clock-slew limit at TT (Known limitations). The
+figures below come from run v8, the release run, unless a table names
+another run.
 
 
 Hand-off views
@@ -74,14 +75,14 @@ left corner. The LEF gives no symmetry, and the views are written for the
      - Value
      - Run
    * - Outline (LEF ``SIZE``)
-     - 309.96 x 154.98 um
-     - v4
+     - 308.88 x 154.44 um
+     - v8
    * - Area
-     - 48,038 um\ :sup:`2`
-     - v4
+     - 47,703 um\ :sup:`2`
+     - v8
    * - Core inside the outline
-     - 305.64 x 150.66 um, 2.16 um from each edge
-     - v4
+     - 304.56 x 150.12 um, 2.16 um from each edge
+     - v8
 
 Both instances are meant to be placed in ``R0``, so that each has its beamformer input on
 the west, its output stream on the east and its AHB port and clocks on the
@@ -123,7 +124,7 @@ Pins
 
 All signal pins are 0.024 um wide and 0.084 um deep, on the layer of their
 edge. The pin placer puts them, so their positions follow the placement of
-each run. The spans below are run v4's.
+each run. The spans below are run v8's, from its LEF.
 
 .. list-table::
    :header-rows: 1
@@ -133,28 +134,28 @@ each run. The spans below are run v4's.
      - Ports
      - Pins
      - Layer
-     - Span (run v4)
+     - Span (run v8)
    * - west
      - ``bf_data[127:0]``, ``bf_valid``, ``bf_start``
      - 130
      - M4
-     - y = 50.98 to 89.76 um, above the history SRAM
+     - y = 50.99 to 91.31 um, above the history SRAM
    * - east
      - ``out_data[63:0]``, ``out_valid``, ``out_first``, ``out_last``,
        ``out_ready``
      - 68
      - M4
-     - y = 141.70 to 148.13 um
+     - y = 141.71 to 148.14 um
    * - north
      - ``ahb_*``, ``irq``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``
      - 92
      - M5
-     - x = 169.82 to 309.12 um
+     - x = 168.49 to 308.08 um
    * - south
      - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
      - 18
      - M5
-     - x = 236.83 to 275.33 um, east of the SRAM row
+     - x = 236.84 to 269.68 um, east of the SRAM row
 
 The east pins stand side by side in bus order: ``out_data[31:0]``, then
 ``out_valid``, ``out_first``, ``out_ready`` and ``out_last``, then
@@ -177,14 +178,14 @@ centre, so each net has a strap every 8 um.
    * - ``VDD``
      - 38
      - 7.16 + 8\ *k* um, up to 303.16 um
-     - 2.151 to 152.829 um
+     - 2.151 to 152.289 um
    * - ``VSS``
-     - 39
-     - 3.16 + 8\ *k* um, up to 307.16 um
-     - 2.151 to 152.829 um
+     - 38
+     - 3.16 + 8\ *k* um, up to 299.16 um
+     - 2.151 to 152.289 um
 
-These positions are from run v5's tree database (the grid is built at the
-floorplan and does not change after it).
+These positions are from run v8's LEF (the grid is built at the floorplan
+and does not change after it).
 
 
 Supply and IR drop
@@ -221,13 +222,18 @@ straps run the full height, so the bump rows may sit anywhere along them.
      - 2.58%
      - 2.04%
      - v4, grid rebuilt
-   * - Grid of this release, own layout
-     - not run yet
-     - not run yet
-     -
+   * - Grid of this release, run v6's layout
+     - 2.34%
+     - 1.61%
+     - v6 sign-off
+   * - Grid of this release, run v8's layout
+     - 2.16%
+     - 1.61%
+     - v8 release
 
-Both rails are worst at working SRAM 0 near (106, 122) um, at the typical
-corner with 81.6 mW, which is where the sign-off tool reads the drop. The
+In run v8 both rails are worst at working SRAM 1, near (144.6, 120.2) um,
+at the typical corner with 81.1 mW, which is where the sign-off tool reads
+the drop. The
 rebuilt grid is described in the run record Static IR drop of the new power
 grid.
 
@@ -252,36 +258,37 @@ to it by the block's mean insertion delay.
 
    * - Clock
      - Corner
-     - Insertion delay in the model, rising edge (run v4)
-     - Registers with the SDC's derates, min / mean / max (run v4, own
+     - Insertion delay in the model, rising edge (run v8)
+     - Registers with the SDC's derates, min / mean / max (run v8, own
        checks)
-     - Skew at the registers (run v4, own checks)
+     - Skew at the registers (run v8, own checks)
    * - ``clk``
      - SS
-     - 348.9 to 461.2 ps
-     - 401.8 / 430.2 / 501.9 ps
-     - 100.1 ps
+     - 288.0 to 352.6 ps
+     - 332.9 / 356.6 / 387.8 ps
+     - 54.9 ps
    * - ``clk``
      - FF
-     - 225.1 to 309.8 ps
-     - 253.3 / 282.7 / 331.9 ps
-     - 78.6 ps
+     - 189.0 to 251.9 ps
+     - 216.5 / 234.6 / 271.4 ps
+     - 54.9 ps
    * - ``hclk``
      - SS
-     - 94.4 to 113.5 ps
-     -
-     - 14.8 ps
+     - 90.8 to 109.2 ps
+     - 117.5 / 125.6 / 131.9 ps
+     - 14.4 ps
    * - ``hclk``
      - FF
-     - 62.3 to 82.2 ps
-     -
-     - 17.6 ps
+     - 59.9 to 77.0 ps
+     - 73.2 / 80.8 / 88.1 ps
+     - 14.9 ps
 
 The model's figures are its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, taken over every clock pin of the tree without
 derates. The own checks take the registers alone in mode ``func``. The SRAM
-clock pins lie within -11.0 to +37.3 ps of the register mean at SS (run v4,
-own checks).
+clock pins lie within +0.5 to +21.9 ps of the register mean at SS and +4.4
+to +22.8 ps at FF (run v8, own checks). The specification's target for the
+``clk`` spread is 50 ps; run v8 misses it by 4.9 ps at both corners.
 
 ``rst_n`` is the core reset, active low and asynchronous. A two-flop
 synchronizer inside asserts and releases the core reset on ``clk``, so
@@ -375,10 +382,9 @@ recommended way to sign off hold at the top.
 The table gives, for each interface, how much the models are optimistic
 against the block's own timing with its sign-off derates, and how far the
 earliest clock-to-output lies below the model's value. The figures are from
-``make check-views`` on views written by the current scripts from run v4's
-final database (in ps).
+``make check-views`` on run v8's views and final database (in ps).
 
-.. list-table:: Models against the block's own timing (run v4)
+.. list-table:: Models against the block's own timing (run v8)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -387,36 +393,36 @@ final database (in ps).
      - Optimism against derates, FF
      - Earliest clock-to-output below the model, FF
    * - Beamformer input
-     - 37.1 (``bf_valid`` setup)
-     - 24.2
+     - 36.2 (``bf_valid`` setup)
+     - 23.3
      -
    * - ``out_ready``
-     - 30.9 (hold)
-     - 19.1
+     - 27.5 (hold)
+     - 17.1
      -
    * - Stream outputs
-     - 34.3
-     - 21.7
-     - 86.9 (``out_data[25]``)
+     - 30.6
+     - 19.6
+     - 82.2 (``out_data[46]``)
    * - AHB inputs and ``hresetn``
-     - 23.9 (``hresetn`` setup)
-     - 13.7
+     - 30.3 (``hresetn`` setup)
+     - 17.5
      -
    * - AHB outputs and ``irq``
-     - 28.1
-     - 16.3
-     - 154.0 (``ahb_hrdata[4]``)
+     - 27.1
+     - 15.5
+     - 172.7 (``ahb_hrdata[2]``)
    * - Scan inputs
-     - 39.5 (``scan_en`` setup)
-     - 28.8
+     - 26.8 (``scan_en`` setup)
+     - 18.5
      -
    * - Scan outputs
-     - 37.9
-     - 27.7
-     - 32.0 (``scan_out[1]``)
+     - 33.6
+     - 23.7
+     - 29.9 (``scan_out[0]``)
    * - Clock insertion delay
-     - 25.4 (``clk``, latest)
-     - 16.3
+     - 19.4 (``clk``, latest)
+     - 13.4
      -
 
 ``make check-views`` compares every arc of both models with the block's own
@@ -448,17 +454,17 @@ the final database.
      - ``clk``
      - 1,023 each
      - inverted
-     - v4, own checks
+     - v8, own checks
    * - 2 to 6
      - ``clk``
      - 1,022 each
      - not inverted
-     - v4, own checks
+     - v8, own checks
    * - 7
      - ``hclk``
      - 223
      - inverted
-     - v4, own checks
+     - v8, own checks
 
 Every scan flop (``SDFHx1``) drives only ``QN``, so each flop inverts what it
 shifts on, and a chain of odd length inverts as a whole.
@@ -521,38 +527,51 @@ Power
      - Power
      - Run
    * - Total
-     - 81.6 mW
-     - v4 sign-off
+     - 81.1 mW
+     - v8 release
    * - SRAM macros
-     - 53.6 mW
-     - v4 sign-off
+     - 53.5 mW
+     - v8 release
    * - Clock network
-     - 8.2 mW
-     - v4 sign-off
+     - 7.9 mW
+     - v8 release
    * - Leakage
-     - 1.3 mW
-     - v4 sign-off
+     - 1.29 mW
+     - v8 release
+   * - Leakage at SS (0.63 V, 100 C), an estimate
+     - 2.56 mW (cells 1.53, SRAMs 1.03)
+     - v8, ``make leakage``
 
 The workload keeps the block at full input rate with *H* = 2. The activity
 comes from a simulation without cell delays, so glitch power is left out, and
 the SRAM power is what their Liberty and the specification's macro figures
-give, so it is an estimate. Leakage at SS, 100 C is about seven times that
-at TT.
-
+give, so it is an estimate. The leakage at SS comes from
+``scripts/report_leakage.tcl``: OpenSTA's power report on the final database
+with only the SS libraries loaded. Cell leakage depends on no activity, so
+none is read. The SRAMs' Liberty is typical only and gives them the same
+leakage at every corner, so their share is the typical one.
 
 Known limitations
 =================
 
-* The block is not signed off. Run v4 missed the slew limit on 643 pins,
-  hold at FF by 0.47 ps on one endpoint, and the 3% IR drop, each recorded
-  in the sign-off pending list.
+* The block is not signed off. In run v8, sign-off's ``clocks`` check finds
+  55 register clock pins over the 60 ps clock-slew limit at TT (72.9 ps at
+  worst), all on gated leaves of the register file, and the ``clk`` spread
+  is 54.9 ps against the specification's 50 ps. Both are recorded in the
+  run record and the sign-off pending list.
+* The die of run v8 is 308.88 x 154.44 um (47,703 um\ :sup:`2`). The
+  floorplan script sizes it from the synthesised cell area, and the drain's
+  later RTL change took it below the 309.96 x 154.98 um fixed at RTL
+  freeze. It stays within the specification's limit of 48,100
+  um\ :sup:`2`, but an SoC floorplan drawn for the frozen outline must take
+  the smaller one.
 * The SRAMs are the kit's fakeram macros. Their timing is typical only, which
   makes both models estimates, and their layout is empty, so the GDS has
   empty SRAM cells and the SoC's DRC and LVS cannot cover them.
 * The models carry no derates and one output value per edge (section Timing
   models).
-* ``make check-views`` fails on run v4's scan outputs, whose long wires to
-  the south pins make the models' clock-to-output 2.9 to 7.3 ps early. Every
+* ``make check-views`` fails on run v8's scan outputs, whose long wires to
+  the south pins make the models' clock-to-output 1.6 to 8.5 ps early. Every
   other arc agrees with the database within 1 ps or 0.5%.
 * The SDC has two modes, ``func`` and ``shift``. Capture cycles
   (``test_mode`` at 1, ``scan_en`` at 0) have no mode of their own and are

@@ -103,12 +103,17 @@ hold buffer, so the chains should follow the leaves. With 5% derates, every
 100 ps of insertion delay that two registers do not share costs them 10 ps of
 setup and of hold, so the tree should be no deeper than it needs to be.
 
-Run v5's tree misses the target: 61.5 ps at SS and 57.2 ps at FF after the
+Run v5's tree missed the target: 61.5 ps at SS and 57.2 ps at FF after the
 tree, with placement parasitics. A trial on a copy of its placement reached
 48.8 and 52.2 ps with clock-gate clusters within 30 um, a buffer in front of
 each early leaf, and the scan chains reordered by leaf after the tree, which
-also halved the hold buffers (Clock tree of run v5, in runs/). That change is
-for the next run.
+also halved the hold buffers (Clock tree of run v5, in runs/). The flow has
+done so since run v6. On the routed and extracted block the spread then
+depends on the leaf wires as well: run v6's final database read 77.8 ps at
+SS and 45.8 ps at FF, with the latest registers on the register file's gated
+leaves, whose wires run on M2 and M3 (Run v6, in runs/). Run v8 put at most one SRAM clock pin on a leaf and read
+54.9 ps at both corners, 4.9 ps over the target; which leaves hold its latest
+registers was not traced (Run v8, in runs/).
 
 Timing targets
 --------------

@@ -137,13 +137,30 @@ until a stage reports them. Area is the standard-cell area after the stage
      -
      - `Run v7 <v7.rst>`_
 
+   * - v8 (release 1.0)
+     - 36373df (flow of b4525d8, then c8861e3 from the ECO on: 30% slew
+       margin, ECO in three sessions with setup swaps, one SRAM clock pin a
+       leaf)
+     - final database and GDS; full sign-off run and the release run
+     - +0.08 after the tree, +0.14 after global routing, -3.69 in the ECO's
+       extraction before its setup swaps; sign-off: +5.7 at SS
+     - 0 at sign-off
+     - 1,281 hold buffers at the tree and 186 at global routing; the ECO
+       swapped 12 flops to RVT for hold and 2 to SLVT for setup; sign-off:
+       +5.0 ps at FF
+     - 0 at global routing
+     - 0 router violations after 7 passes; sign-off: 0 in ``routing`` and
+       ``drc``
+     - 10,379 (sign-off)
+     - `Run v8 <v8.rst>`_, `Release 1.0 <release_1_0.rst>`_
+
 Function runs (bench, coverage, mutants) are recorded in
 `First sign-off runs of the testbench, coverage and mutants
 <first_function_runs.rst>`_.
 
-CI on a clean clone of commit ac6fb1e (``bash .ci/run`` with an empty HOME)
-passed in 34 minutes: the model's checks, the cases unchanged, the documents,
-the reset check, lock, design, bench, coverage and mutants, the flow through
-global placement with its checks, the early sign-off run (lock, placement,
-exceptions, constrained and sdc passed in both modes) and the floorplan and
-scan check. Synthesis took about 8 minutes of it and global placement about 9.
+CI on a clean clone (``.ci/run`` with an empty HOME) passed in 34 minutes at
+commit ac6fb1e, in 11 minutes at commit 784867d on the faster machine of run
+v6, and in 16 minutes at commit ad6b1fa while run v8's flow ran beside it: the
+model's checks, the cases unchanged, the documents, the reset check, lock,
+design, bench, coverage and mutants, the flow through global placement with
+its checks, the early sign-off run and the floorplan and scan check.
