@@ -52,7 +52,6 @@ The release run
 ::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  rebuilt      3 of 3 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 48 s
@@ -96,8 +95,9 @@ main figures within 2% of ``runs/signoff.csv``: the same build, judged
 again, gave the same setup (+5.667 ps), hold (+5.048 ps), IR drop (2.163%),
 power (81.14 mW) and clock slew (72.948 ps).
 
-``lock`` reads N/A here because the clone lay outside the project's
-workspace, with no locked copy beside it to compare with. ``signoff run
+``lock`` read N/A here (its line is left out above) because the clone lay
+outside the project's workspace, with no locked copy beside it to compare
+with. ``signoff run
 --only lock`` in the working checkout passed (2 of 2 items) at commit
 2e6dbf7.
 
