@@ -160,7 +160,8 @@ Function runs (bench, coverage, mutants) are recorded in
 
 CI on a clean clone (``.ci/run`` with an empty HOME) passed in 34 minutes at
 commit ac6fb1e, in 11 minutes at commit 784867d on the faster machine of run
-v6, and in 16 minutes at commit ad6b1fa while run v8's flow ran beside it: the
+v6, in 16 minutes at commit ad6b1fa while run v8's flow ran beside it, and in
+14 minutes at commit 0e41cb9, the release's documents in place: the
 model's checks, the cases unchanged, the documents, the reset check, lock,
 design, bench, coverage and mutants, the flow through global placement with
 its checks, the early sign-off run and the floorplan and scan check.
