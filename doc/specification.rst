@@ -81,12 +81,25 @@ The flow builds one tree for each clock with OpenROAD's tree builder. It sizes
 the tree with M5's wire resistance, since the tree is routed on M5 and above,
 rather than the platform's estimate, which is close to M2's. The builder puts
 macros and clock gates on a tree of their own that reaches them early, so the
-SRAM clock pins are taken off the clock net before the tree is built and each
-is then joined to the nearest leaf of the ``clk`` tree that clocks ungated
-registers (``flow/scripts/pre_cts.tcl`` and ``post_cts.tcl``). An SRAM is then
-clocked with the registers that feed it and read it, and its input hold needs
-fewer buffers. Timing repair waits until the tree is built, because the port
-budgets count from the mean clock arrival.
+SRAM clock pins are taken off the clock net before the tree is built. Each is
+then driven by a buffer of its own, a copy of the buffer of the nearest leaf
+of the ``clk`` tree that clocks ungated registers, on that leaf's input net
+and placed at the pin (``flow/scripts/pre_cts.tcl`` and ``post_cts.tcl``). An
+SRAM is then clocked at the depth of the registers that feed it and read it,
+its input hold needs fewer buffers, and its pin, which loads a net as much as
+about 40 register clock pins, slows no register's clock. Timing repair waits
+until the tree is built, because the port budgets count from the mean clock
+arrival.
+
+The tree builder clusters sinks without regard to the macros and places a
+leaf's buffer where its branch point falls. Where that point lies on a macro,
+the legaliser moves the buffer to the macro's edge, and the leaf wire then
+runs round the macro, which blocks M1 to M4, to its sinks on the far side.
+After the tree, every leaf with sinks across a macro from its buffer (the
+two on opposite sides of it and both within its span) is mended: if all its
+sinks lie across, the buffer and the builder's dummy loads move to their
+centre; if some do, a copy of the buffer on the same input net drives them
+from their centre. The sinks stay at the same depth of the tree.
 
 The ``clk`` tree is built to a spread of at most 50 ps over every register and
 SRAM clock pin, at SS and at FF. The port budgets set this figure. Port delays
@@ -1223,7 +1236,10 @@ gives::
 At RTL freeze (commit 9b7195b, run v3) the cells come to 10,021 um\ :sup:`2`,
 so the core is 305.64 x 150.66 um (46,048 um\ :sup:`2` once rounded to the row
 and site grid) and the die 309.96 x 154.98 um (48,038 um\ :sup:`2`). This is
-the outline that the block is handed over with.
+the outline that the block is handed over with. Later RTL changes made the
+cells a little smaller, and runs v6 to v8 sized the die afresh from them, to
+308.88 x 154.44 um. From run v9 the floorplan script sets the frozen outline
+and uses the same formula only to check that the cells still fit it at 54%.
 
 Power and IR drop
 -----------------

@@ -234,7 +234,7 @@ detailed_placement
 # the long wires of its last level and the coarse delay buffers between gated
 # and free branches. Every leaf whose sinks arrive more than the target ahead of
 # the latest clk sink, at SS or at FF, gets a BUFx4 in front of it, in up to
-# four rounds. Only early leaves are padded, so the latest arrival and with it
+# six rounds. Only early leaves are padded, so the latest arrival and with it
 # the insertion delay stay where the tree builder put them.
 # The placement estimate that the padding reads put run v8's clk sinks 47.8 ps
 # apart at SS; extracted, they were 54.9 ps apart, the earliest 21 ps and the
@@ -264,6 +264,7 @@ set pad_room 25
 
 proc clk_leaf_arrivals {} {
   set leaves [dict create]
+  set sinks [dict create]
   set latest {-1e9 -1e9}
   foreach pin [all_registers -clock clk -clock_pins] {
     set arrivals [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
@@ -289,12 +290,16 @@ proc clk_leaf_arrivals {} {
     } else {
       dict set leaves $driver [list $late $early $late]
     }
+    dict lappend sinks $driver [list $pin $late $early]
   }
-  return [list $latest $leaves]
+  return [list $latest $leaves $sinks]
 }
 
 # A driver that also feeds clock buffers or gates is no leaf, and padding it
-# would delay the branch below it too.
+# would delay the branch below it too. The tree builder can hang a register
+# on such a net: run v9's tree did so with one register of the downconverter,
+# which then arrived 79 ps ahead of the latest. Such registers are padded on
+# their own, all the early ones of a net behind one buffer.
 proc drives_tree {inst} {
   set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
   foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
@@ -314,26 +319,44 @@ proc drives_tree {inst} {
 
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set padded 0
-for {set round 1} {$round <= 4} {incr round} {
-  lassign [clk_leaf_arrivals] latest leaves
+for {set round 1} {$round <= 6} {incr round} {
+  lassign [clk_leaf_arrivals] latest leaves sinks
   lassign $latest latest_late latest_early
   set early {}
-  set inner 0
+  set inner {}
   set crowded 0
   dict for {leaf arrivals} $leaves {
     lassign $arrivals first_late first_early last_late
     if {$first_late >= $latest_late - $pad_target && $first_early >= $latest_early - $early_target} continue
     if {[drives_tree $leaf]} {
-      incr inner
+      set pins {}
+      foreach sink [dict get $sinks $leaf] {
+        lassign $sink pin late early_arrival
+        if {$late < $latest_late - $pad_target || $early_arrival < $latest_early - $early_target} {
+          if {$late <= $latest_late - $pad_room} {
+            lappend pins $pin
+          }
+        }
+      }
+      if {[llength $pins]} {
+        lappend inner $pins
+      }
     } elseif {$last_late > $latest_late - $pad_room} {
       incr crowded
     } else {
       lappend early $leaf
     }
   }
-  puts [format "Leaf padding round %d: latest clk sink %.1f ps late, %.1f ps early, %d leaves to pad, %d early drivers that feed more of the tree and %d leaves too near the latest left alone" \
-    $round $latest_late $latest_early [llength $early] $inner $crowded]
-  if {![llength $early]} break
+  puts [format "Leaf padding round %d: latest clk sink %.1f ps late, %.1f ps early, %d leaves to pad, %d drivers that feed more of the tree with early registers to pad and %d leaves too near the latest left alone" \
+    $round $latest_late $latest_early [llength $early] [llength $inner] $crowded]
+  if {![llength $early] && ![llength $inner]} break
+  foreach pins $inner {
+    lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] x y
+    insert_buffer -buffer_cell $pad_cell -load_pins $pins \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name clkpad_$padded -net_name clkpad_$padded
+    incr padded
+  }
   foreach leaf $early {
     set input [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]
     lassign [$leaf getLocation] x y
@@ -345,7 +368,7 @@ for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
 }
 
-lassign [clk_leaf_arrivals] latest leaves
+lassign [clk_leaf_arrivals] latest leaves sinks
 set first_late [tcl::mathfunc::min {*}[lmap arrivals [dict values $leaves] {lindex $arrivals 0}]]
 set first_early [tcl::mathfunc::min {*}[lmap arrivals [dict values $leaves] {lindex $arrivals 1}]]
 puts [format "Leaf padding: %d buffers, clk sinks %.1f to %.1f ps late (%.1f apart), %.1f to %.1f ps early (%.1f apart)" \
