@@ -10,10 +10,9 @@ flat ASAP7 hard macro (``salalah_pc``), closed at 1.0 GHz at SS (0.63 V,
 registers is given in the Salalah-PC interface document, and the design
 behind them in the Salalah-PC specification.
 
-This is release 1.0 of the block (README, section Release 1.0). It is not
-signed off: sign-off's ``clocks`` check finds 55 register clock pins of the
-register file over the 60 ps clock-slew limit at TT (Known limitations). The
-figures below come from run v8, the release run, unless a table names
+This is release 1.1 of the block (README, section Release 1.1). Its release run gives ``SIGNOFF PASS``, with nothing pending; the
+project's own clock-tree check fails on the ``clk`` spread (Known limitations). The
+figures below come from run v9, the release run, unless a table names
 another run.
 
 
@@ -75,14 +74,14 @@ left corner. The LEF gives no symmetry, and the views are written for the
      - Value
      - Run
    * - Outline (LEF ``SIZE``)
-     - 308.88 x 154.44 um
-     - v8
+     - 309.96 x 154.98 um, the outline fixed at RTL freeze
+     - v9
    * - Area
-     - 47,703 um\ :sup:`2`
-     - v8
+     - 48,038 um\ :sup:`2`
+     - v9
    * - Core inside the outline
-     - 304.56 x 150.12 um, 2.16 um from each edge
-     - v8
+     - 305.64 x 150.66 um, 2.16 um from each edge
+     - v9
 
 Both instances are meant to be placed in ``R0``, so that each has its beamformer input on
 the west, its output stream on the east and its AHB port and clocks on the
@@ -124,7 +123,7 @@ Pins
 
 All signal pins are 0.024 um wide and 0.084 um deep, on the layer of their
 edge. The pin placer puts them, so their positions follow the placement of
-each run. The spans below are run v8's, from its LEF.
+each run. The spans below are run v9's, from its LEF.
 
 .. list-table::
    :header-rows: 1
@@ -134,12 +133,12 @@ each run. The spans below are run v8's, from its LEF.
      - Ports
      - Pins
      - Layer
-     - Span (run v8)
+     - Span (run v9)
    * - west
      - ``bf_data[127:0]``, ``bf_valid``, ``bf_start``
      - 130
      - M4
-     - y = 50.99 to 91.31 um, above the history SRAM
+     - y = 50.99 to 88.72 um, above the history SRAM
    * - east
      - ``out_data[63:0]``, ``out_valid``, ``out_first``, ``out_last``,
        ``out_ready``
@@ -150,12 +149,12 @@ each run. The spans below are run v8's, from its LEF.
      - ``ahb_*``, ``irq``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``
      - 92
      - M5
-     - x = 168.49 to 308.08 um
+     - x = 168.78 to 309.13 um
    * - south
      - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
      - 18
      - M5
-     - x = 236.84 to 269.68 um, east of the SRAM row
+     - x = 236.84 to 268.52 um, east of the SRAM row
 
 The east pins stand side by side in bus order: ``out_data[31:0]``, then
 ``out_valid``, ``out_first``, ``out_ready`` and ``out_last``, then
@@ -178,13 +177,13 @@ centre, so each net has a strap every 8 um.
    * - ``VDD``
      - 38
      - 7.16 + 8\ *k* um, up to 303.16 um
-     - 2.151 to 152.289 um
+     - 2.151 to 152.829 um
    * - ``VSS``
-     - 38
-     - 3.16 + 8\ *k* um, up to 299.16 um
-     - 2.151 to 152.289 um
+     - 39
+     - 3.16 + 8\ *k* um, up to 307.16 um
+     - 2.151 to 152.829 um
 
-These positions are from run v8's LEF (the grid is built at the floorplan
+These positions are from run v9's LEF (the grid is built at the floorplan
 and does not change after it).
 
 
@@ -230,9 +229,13 @@ straps run the full height, so the bump rows may sit anywhere along them.
      - 2.16%
      - 1.61%
      - v8 release
+   * - Grid of this release, run v9's layout
+     - 2.19%
+     - 1.62%
+     - v9 release
 
-In run v8 both rails are worst at working SRAM 1, near (144.6, 120.2) um,
-at the typical corner with 81.1 mW, which is where the sign-off tool reads
+In run v9 both rails are worst at working SRAM 1, near (144.5, 122.4) um,
+at the typical corner with 81.7 mW, which is where the sign-off tool reads
 the drop. The
 rebuilt grid is described in the run record Static IR drop of the new power
 grid.
@@ -258,37 +261,41 @@ to it by the block's mean insertion delay.
 
    * - Clock
      - Corner
-     - Insertion delay in the model, rising edge (run v8)
-     - Registers with the SDC's derates, min / mean / max (run v8, own
+     - Insertion delay in the model, rising edge (run v9)
+     - Registers with the SDC's derates, min / mean / max (run v9, own
        checks)
-     - Skew at the registers (run v8, own checks)
+     - Skew at the registers (run v9, own checks)
    * - ``clk``
      - SS
-     - 288.0 to 352.6 ps
-     - 332.9 / 356.6 / 387.8 ps
-     - 54.9 ps
+     - 282.4 to 407.5 ps
+     - 331.1 / 362.5 / 445.0 ps
+     - 113.9 ps
    * - ``clk``
      - FF
-     - 189.0 to 251.9 ps
-     - 216.5 / 234.6 / 271.4 ps
-     - 54.9 ps
+     - 188.5 to 284.5 ps
+     - 214.7 / 240.2 / 305.3 ps
+     - 90.6 ps
    * - ``hclk``
      - SS
-     - 90.8 to 109.2 ps
-     - 117.5 / 125.6 / 131.9 ps
-     - 14.4 ps
+     - 85.8 to 99.6 ps
+     - 110.6 / 117.4 / 120.9 ps
+     - 10.3 ps
    * - ``hclk``
      - FF
-     - 59.9 to 77.0 ps
-     - 73.2 / 80.8 / 88.1 ps
-     - 14.9 ps
+     - 55.9 to 68.4 ps
+     - 68.1 / 74.7 / 78.7 ps
+     - 10.6 ps
 
 The model's figures are its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, taken over every clock pin of the tree without
 derates. The own checks take the registers alone in mode ``func``. The SRAM
-clock pins lie within +0.5 to +21.9 ps of the register mean at SS and +4.4
-to +22.8 ps at FF (run v8, own checks). The specification's target for the
-``clk`` spread is 50 ps; run v8 misses it by 4.9 ps at both corners.
+clock pins lie within -18.7 to +34.3 ps of the register mean at SS and -8.9
+to +41.7 ps at FF (run v9, own checks). The specification's target for the
+``clk`` spread is 50 ps; run v9 misses it by 63.9 ps at SS and 40.6 ps at
+FF, its latest registers on the register file's gated trees (Known
+limitations). The port registers, which set the SoC's side of each port
+path, lie within 25.3 ps of the mean at every corner (sign-off's
+``clocks``, 50 ps allowed).
 
 ``rst_n`` is the core reset, active low and asynchronous. A two-flop
 synchronizer inside asserts and releases the core reset on ``clk``, so
@@ -382,9 +389,9 @@ recommended way to sign off hold at the top.
 The table gives, for each interface, how much the models are optimistic
 against the block's own timing with its sign-off derates, and how far the
 earliest clock-to-output lies below the model's value. The figures are from
-``make check-views`` on run v8's views and final database (in ps).
+``make check-views`` on run v9's views and final database (in ps).
 
-.. list-table:: Models against the block's own timing (run v8)
+.. list-table:: Models against the block's own timing (run v9)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -393,36 +400,36 @@ earliest clock-to-output lies below the model's value. The figures are from
      - Optimism against derates, FF
      - Earliest clock-to-output below the model, FF
    * - Beamformer input
-     - 36.2 (``bf_valid`` setup)
-     - 23.3
+     - 31.4 (``bf_valid`` setup)
+     - 20.0
      -
    * - ``out_ready``
-     - 27.5 (hold)
-     - 17.1
+     - 26.2 (hold)
+     - 16.8
      -
    * - Stream outputs
-     - 30.6
-     - 19.6
-     - 82.2 (``out_data[46]``)
+     - 30.7
+     - 19.8
+     - 86.0 (``out_data[43]``)
    * - AHB inputs and ``hresetn``
-     - 30.3 (``hresetn`` setup)
-     - 17.5
+     - 31.0 (``hresetn`` setup)
+     - 17.3
      -
    * - AHB outputs and ``irq``
-     - 27.1
-     - 15.5
-     - 172.7 (``ahb_hrdata[2]``)
+     - 26.5
+     - 15.0
+     - 157.3 (``ahb_hrdata[5]``)
    * - Scan inputs
-     - 26.8 (``scan_en`` setup)
-     - 18.5
+     - 31.3 (``scan_en`` setup)
+     - 23.7
      -
    * - Scan outputs
-     - 33.6
-     - 23.7
-     - 29.9 (``scan_out[0]``)
+     - 34.9
+     - 25.7
+     - 30.6 (``scan_out[0]``)
    * - Clock insertion delay
-     - 19.4 (``clk``, latest)
-     - 13.4
+     - 22.0 (``clk``, latest)
+     - 15.2
      -
 
 ``make check-views`` compares every arc of both models with the block's own
@@ -454,17 +461,17 @@ the final database.
      - ``clk``
      - 1,023 each
      - inverted
-     - v8, own checks
+     - v9, own checks
    * - 2 to 6
      - ``clk``
      - 1,022 each
      - not inverted
-     - v8, own checks
+     - v9, own checks
    * - 7
      - ``hclk``
      - 223
      - inverted
-     - v8, own checks
+     - v9, own checks
 
 Every scan flop (``SDFHx1``) drives only ``QN``, so each flop inverts what it
 shifts on, and a chain of odd length inverts as a whole.
@@ -527,20 +534,20 @@ Power
      - Power
      - Run
    * - Total
-     - 81.1 mW
-     - v8 release
+     - 81.7 mW
+     - v9 release
    * - SRAM macros
      - 53.5 mW
-     - v8 release
+     - v9 release
    * - Clock network
-     - 7.9 mW
-     - v8 release
+     - 8.4 mW
+     - v9 release
    * - Leakage
      - 1.29 mW
-     - v8 release
+     - v9 release
    * - Leakage at SS (0.63 V, 100 C), an estimate
-     - 2.56 mW (cells 1.53, SRAMs 1.03)
-     - v8, ``make leakage``
+     - 2.57 mW (cells 1.54, SRAMs 1.03)
+     - v9, ``make leakage``
 
 The workload keeps the block at full input rate with *H* = 2. The activity
 comes from a simulation without cell delays, so glitch power is left out, and
@@ -554,24 +561,24 @@ leakage at every corner, so their share is the typical one.
 Known limitations
 =================
 
-* The block is not signed off. In run v8, sign-off's ``clocks`` check finds
-  55 register clock pins over the 60 ps clock-slew limit at TT (72.9 ps at
-  worst), all on gated leaves of the register file, and the ``clk`` spread
-  is 54.9 ps against the specification's 50 ps. Both are recorded in the
-  run record and the sign-off pending list.
-* The die of run v8 is 308.88 x 154.44 um (47,703 um\ :sup:`2`). The
-  floorplan script sizes it from the synthesised cell area, and the drain's
-  later RTL change took it below the 309.96 x 154.98 um fixed at RTL
-  freeze. It stays within the specification's limit of 48,100
-  um\ :sup:`2`, but an SoC floorplan drawn for the frozen outline must take
-  the smaller one.
+* The ``clk`` spread is 113.9 ps at SS and 90.6 ps at FF against the
+  specification's 50 ps (run v9, own checks). The latest registers are on
+  the register file's gated trees, whose routed clock nets west of working
+  SRAM 0 are much slower than the tree stage estimated. Sign-off's setup,
+  hold, clock-slew and port-skew checks pass on these arrivals, and the port
+  registers lie within 25.3 ps of the mean, but the block's internal margins
+  are smaller than the target intended.
+* Hold inside the block has +2.4 ps at FF (run v9; run v8 had +5.0 ps).
+  Flat timing of the SoC may read a block's internal hold a few ps worse
+  than the block's own sign-off, so the SoC's flat hold timing should
+  include the paths inside the block.
 * The SRAMs are the kit's fakeram macros. Their timing is typical only, which
   makes both models estimates, and their layout is empty, so the GDS has
   empty SRAM cells and the SoC's DRC and LVS cannot cover them.
 * The models carry no derates and one output value per edge (section Timing
   models).
-* ``make check-views`` fails on run v8's scan outputs, whose long wires to
-  the south pins make the models' clock-to-output 1.6 to 8.5 ps early. Every
+* ``make check-views`` fails on run v9's scan outputs, whose long wires to
+  the south pins make the models' clock-to-output 2.1 to 7.7 ps early. Every
   other arc agrees with the database within 1 ps or 0.5%.
 * The SDC has two modes, ``func`` and ``shift``. Capture cycles
   (``test_mode`` at 1, ``scan_en`` at 0) have no mode of their own and are

@@ -125,8 +125,15 @@ done so since run v6. On the routed and extracted block the spread then
 depends on the leaf wires as well: run v6's final database read 77.8 ps at
 SS and 45.8 ps at FF, with the latest registers on the register file's gated
 leaves, whose wires run on M2 and M3 (Run v6, in runs/). Run v8 put at most one SRAM clock pin on a leaf and read
-54.9 ps at both corners, 4.9 ps over the target; which leaves hold its latest
-registers was not traced (Run v8, in runs/).
+54.9 ps at both corners, 4.9 ps over the target (Run v8, in runs/). Run v9
+mended the leaves across macros, gave each SRAM clock pin its own buffer and
+padded to 8 ps inside the target, and its tree stage read 41.7 ps at SS with
+placement parasitics; extracted, it read 113.9 ps at SS and 90.6 ps at FF,
+63.9 ps over the target. Its latest registers are on the register file's
+gated trees, whose clock gates and first buffers stand in a column against
+working SRAM 0's west edge, where the routed clock nets are far slower than
+their estimate (Run v9, in runs/). The target is missed; the block's setup,
+hold, clock-slew and port-skew checks pass on those arrivals.
 
 Timing targets
 --------------

@@ -154,14 +154,45 @@ until a stage reports them. Area is the standard-cell area after the stage
      - 10,379 (sign-off)
      - `Run v8 <v8.rst>`_, `Release 1.0 <release_1_0.rst>`_
 
+   * - x9, x9c, x9d, x9e (trials)
+     - 36373df; copies of run v8's placement (x9, x9c), of the first run
+       v9's (x9d) and of run v9's routed database (x9e)
+     - global routing (x9, x9c, x9d); the ECO (x9e)
+     - x9c: -11.8 at global routing on a flow-only ``scan_en`` path, -1.1
+       next; x9d: +0.005 at global routing
+     -
+     - x9c: 817 hold buffers at the tree; x9d: 1,696
+     - 0 after 11 (x9), 2 (x9c) and 5 (x9d) extra iterations
+     -
+     -
+     - `Clock-pin slew: leaves across macros (trials before run v9)
+       <clock_slew_v9.rst>`_
+   * - v9 (release 1.1)
+     - 36373df (flow of 4aff5dd: leaves across macros mended, SRAM clock
+       pins on buffers of their own, padding 8 ps inside the target, frozen
+       outline)
+     - final database and GDS; full sign-off run and the release run
+     - +0.005 after global routing, -15.35 in the ECO's extraction before
+       its setup swaps; sign-off: +8.1 at SS
+     - 0 at sign-off
+     - 1,696 hold buffers at the tree and 461 at global routing; the ECO
+       swapped 66 cells to RVT for hold and 2 flops to SLVT for setup;
+       sign-off: +2.4 ps at FF
+     - 0 at global routing
+     - 0 router violations after 9 passes; sign-off: 0 in ``routing`` and
+       ``drc``
+     - 10,448 (sign-off)
+     - `Run v9 <v9.rst>`_, `Release 1.1 <release_1_1.rst>`_
+
 Function runs (bench, coverage, mutants) are recorded in
 `First sign-off runs of the testbench, coverage and mutants
 <first_function_runs.rst>`_.
 
 CI on a clean clone (``.ci/run`` with an empty HOME) passed in 34 minutes at
 commit ac6fb1e, in 11 minutes at commit 784867d on the faster machine of run
-v6, in 16 minutes at commit ad6b1fa while run v8's flow ran beside it, and in
-14 minutes at commit 0e41cb9, the release's documents in place: the
+v6, in 16 minutes at commit ad6b1fa while run v8's flow ran beside it, in
+14 minutes at commit 0e41cb9, the release's documents in place, and in 11
+minutes at commit cbc9ec8 while run v9's routing ran beside it: the
 model's checks, the cases unchanged, the documents, the reset check, lock,
 design, bench, coverage and mutants, the flow through global placement with
 its checks, the early sign-off run and the floorplan and scan check.

@@ -2,42 +2,44 @@
 
 Salalah-PC is the eight-beam pulse compressor of a dual-polarization weather-radar SoC, built as one flat ASAP7 hard macro. It takes the digital beamformer's eight beams of 16-bit I/Q, splits each beam into a short-pulse and a long-pulse channel with a quarter-rate downconverter and a 15-tap halfband decimator, and compresses both by fast convolution: overlap-save blocks, a 512-point radix-4 FFT, a spectrum multiply and the inverse FFT, with block floating point and round-half-to-even saturation at every narrowing. It then fills the long pulse's blind range from the short channel and streams one range line per beam to the moment estimator. The core runs at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros, and the registers sit on a 400 MHz AHB-Lite port. `doc/specification.rst` is the specification, `doc/interface.rst` the behaviour at the ports and registers, `doc/integration.rst` the notes for chip integration, and `doc/design_review.rst` the review results.
 
-![Floorplan of run v8](runs/v8_floorplan.png)
+![Floorplan of run v9](runs/v9_floorplan.png)
 
-The picture shows run v8's final database (`make floorplan-picture`, drawn by `scripts/floorplan_picture.py`): the eight SRAM macros named, the standard cells coloured by unit, the pins on their edges (beamformer input west, output stream east, AHB port and clocks north, scan south), and no routing. The routed layout is in `runs/v8_routed.png`.
+The picture shows run v9's final database (`make floorplan-picture`, drawn by `scripts/floorplan_picture.py`): the eight SRAM macros named, the standard cells coloured by unit, the pins on their edges (beamformer input west, output stream east, AHB port and clocks north, scan south), and no routing. The routed layout is in `runs/v9_routed.png`.
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of the block, at commit b4a7a65 (views and recorded figures of run v8; flow of c8861e3). It is run v8: `make signoff` on a clean checkout of commit b4525d8 with an empty build folder (flow to GDS, hand-off views, the full `signoff` run and the project's own checks), run again in that checkout at commit c8861e3, which gave the ECO its setup swaps (the stage stamps reran the ECO and what follows it), then `signoff run signoff/salalah_pc.toml --release` on the same build once the views it wrote were committed (`runs/release_1_0.rst`). The release run's verdict is **SIGNOFF FAIL**. 28 of sign-off's checks pass, among them setup and hold at every corner in both modes, slew, IR drop, routing, DRC, LVS, the comparison with the RTL and the committed views; `clocks` fails on the clock-pin slew of the register file's gated leaves (72.9 ps at TT against 60 ps), which stands in `signoff/pending`. **The block is not signed off**, and release 1.0 goes out with that item open.
+This is release 1.1 of the block, at commit 3d4d997 (views and recorded figures of run v9; flow of 4aff5dd). It is run v9: `make signoff` on a clean checkout of commit 4aff5dd with an empty build folder (flow to GDS, hand-off views, the full `signoff` run and the project's own checks), then `signoff run signoff/salalah_pc.toml --release` on the same build once the views it wrote were committed and the pending list emptied (`runs/release_1_1.rst`). The release run's verdict is **SIGNOFF PASS**. All 29 of sign-off's checks that apply pass, none is pending, and `signoff/pending` is empty: setup and hold at every corner in both modes, slew, clock-pin slew and port skew, IR drop, routing, DRC, LVS, the comparison with the RTL and the committed views. **The block is signed off.**
 
-Figures name the run that made them (`runs/runs.rst`). "v8 release" is that release run (its figures equal those of the sign-off run inside `make signoff`), "v8" the flow's own reports of the run, and "own checks" the project's scripts on its final database, all in `runs/v8.rst`.
+Release 1.0 (run v8, `runs/release_1_0.rst`) failed sign-off on the clock-pin slew of the register file's gated leaves; run v9 traced that to leaf buffers standing on the far side of working SRAM 0 from their registers and mended it after the tree (`runs/clock_slew_v9.rst`). Not every target is met: the project's own clock-tree check fails, since the `clk` registers spread over 113.9 ps at SS against the specification's 50 ps target (open items).
+
+Figures name the run that made them (`runs/runs.rst`). "v9 release" is that release run (its figures equal those of the sign-off run inside `make signoff`), "v9" the flow's own reports of the run, and "own checks" the project's scripts on its final database, all in `runs/v9.rst`.
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C | setup met in both modes at SS, TT and FF on the extracted layout; worst +5.7 ps at SS (`u_engine/slot_data_6[33]` to `u_engine/u_block_scale/point_maximum[17]`) | v8 release | met |
-| Hold at every corner | +5.0 ps at FF (`u_osb/fs_data[51]` to `u_engine/u_regfile/g_entry[9].value[23]`), +11.6 ps at SS; the ECO swapped 12 flops to RVT for hold and 2 to SLVT for setup | v8 release, v8 | met |
-| Fabric clock 400 MHz, asynchronous | timed in both modes; every crossing listed (one reset, the synchronisers and their qualified payload) | v8 release (`crossings`) | met |
-| Setup uncertainty 30 ps core, 75 ps fabric, hold 10 ps | in the SDC of both modes; the flow repairs hold with 10 ps more | v8 release (`sdc`) | met |
-| Beamformer input 450 ps, output stream 650 ps, AHB 1.25 ns | in the SDC against the mean clock arrival; met, and every port register lies within 26.5 ps of the mean arrival (50 ps allowed) | v8 release (`slack`, `clocks`) | met |
-| Full scan, eight chains, scan shift at 200 MHz | seven `clk` chains of 1,022 to 1,023 flops, one `hclk` chain of 223, all 7,379 flops; every chain shifts a random pattern through on the final netlist; shift-mode setup and hold met at every corner | own checks, v8 release | met (the shift simulation is zero-delay) |
-| Outline twice as wide as tall, at most 48,100 um2 | die 308.88 x 154.44 um (47,703 um2), below the 309.96 x 154.98 um fixed at RTL freeze (open items) | v8 release (`goals`) | met; outline not the frozen one |
-| Clock skew (the specification's target: 50 ps over the `clk` registers and SRAM pins) | `clk` 54.9 ps at SS and at FF, insertion 332.9 to 387.8 ps at SS; SRAM clock pins +0.5 to +21.9 ps from the register mean; `hclk` skew 14.4 ps | own checks (v8) | missed by 4.9 ps |
-| Starting utilization 54% | 54.8% in the final database | own checks (v8) | met |
-| Pin edges (input west, output east, AHB and clocks north) | every signal pin on its edge, scan pins south | v8 views read back | met |
-| Signals on M1 to M7, M8 and M9 for power | signal wires on M2 to M7 only, supply straps on M8 and M9 | v8 release (`routing`) | met |
-| Slew, capacitance and fanout within Liberty's limits | 0 pins over at SS, TT and FF (worst slew 278 ps at SS against 320) | v8 release (`electrical`) | met |
-| Clock-pin slew (sign-off's limit for ASAP7: 60 ps at TT) | 72.9 ps on 55 of 7,379 register clock pins, all on gated leaves of the register file | v8 release (`clocks`) | open: `signoff/pending` |
-| SLVT at most 35% of cells | 26.2% (20,601 of 78,566) | own checks (v8) | met |
-| Static IR drop at most 3% per rail | VDD 2.16%, VSS 1.61% (typical corner, 81.1 mW) | v8 release (`ir`) | met |
-| Register-file read in one cycle | each of the 144 operand flops is one register stage from its port's 5 address flops; timed at 1.0 GHz | own checks (v8), v8 release | met |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C | setup met in both modes at SS, TT and FF on the extracted layout; worst +8.1 ps at SS (`u_engine/slot_data_6[24]` to `u_engine/u_block_scale/point_maximum[13]`) | v9 release | met |
+| Hold at every corner | +2.4 ps at FF (`u_engine/slot_data_6[47]` to working SRAM 0's `wdata_in[47]`), +16.4 ps at SS; the ECO swapped 66 cells to RVT for hold and 2 flops to SLVT for setup | v9 release, v9 | met, with less margin than run v8's +5.0 ps (open items) |
+| Fabric clock 400 MHz, asynchronous | timed in both modes; every crossing listed (one reset, the synchronisers and their qualified payload) | v9 release (`crossings`) | met |
+| Setup uncertainty 30 ps core, 75 ps fabric, hold 10 ps | in the SDC of both modes; the flow repairs hold with 10 ps more | v9 release (`sdc`) | met |
+| Beamformer input 450 ps, output stream 650 ps, AHB 1.25 ns | in the SDC against the mean clock arrival; met, and every port register lies within 25.3 ps of the mean arrival (50 ps allowed) | v9 release (`slack`, `clocks`) | met |
+| Full scan, eight chains, scan shift at 200 MHz | seven `clk` chains of 1,022 to 1,023 flops, one `hclk` chain of 223, all 7,379 flops; every chain shifts a random pattern through on the final netlist; shift-mode setup and hold met at every corner | own checks, v9 release | met (the shift simulation is zero-delay) |
+| Outline twice as wide as tall, at most 48,100 um2 | die 309.96 x 154.98 um (48,038 um2), the outline fixed at RTL freeze | v9 release (`goals`) | met |
+| Clock skew (the specification's target: 50 ps over the `clk` registers and SRAM pins) | `clk` 113.9 ps at SS and 90.6 ps at FF, registers 331.1 to 445.0 ps at SS; SRAM clock pins -18.7 to +34.3 ps from the register mean; `hclk` skew 10.3 ps | own checks (v9) | missed by 63.9 ps (open items) |
+| Starting utilization 54% | 54.6% in the final database | own checks (v9) | met |
+| Pin edges (input west, output east, AHB and clocks north) | every signal pin on its edge, scan pins south | v9 views read back | met |
+| Signals on M1 to M7, M8 and M9 for power | signal wires on M2 to M7 only, supply straps on M8 and M9 | v9 release (`routing`) | met |
+| Slew, capacitance and fanout within Liberty's limits | 0 pins over at SS, TT and FF (worst slew 278 ps at SS against 320) | v9 release (`electrical`) | met |
+| Clock-pin slew (sign-off's limit for ASAP7: 60 ps at TT) | 52.6 ps at worst, 0 of 7,379 register clock pins over (run v8: 72.9 ps, 55 pins) | v9 release (`clocks`) | met |
+| SLVT at most 35% of cells | 26.0% (20,622 of 79,172) | own checks (v9) | met |
+| Static IR drop at most 3% per rail | VDD 2.19%, VSS 1.62% (typical corner, 81.7 mW) | v9 release (`ir`) | met |
+| Register-file read in one cycle | each of the 144 operand flops is one register stage from its port's 5 address flops; timed at 1.0 GHz | own checks (v9), v9 release | met |
 | At most 9 cycles from a register-file read to a readable result | 9 cycles: write at +7, first landing of the next pass at +9 | own checks (RTL) | met |
-| Block time: 1,800 cycles from 32 entries, 2,000 at 28 | 1,847 cycles at 28 entries | v8 release (`bench`) | met |
-| About 50,000 cells, 16 to 48 register-file entries | 76,851 cells from synthesis at 28 entries, 78,566 in the final database without taps and fill | v8 release (`size`) | over the plan's estimate at every size; `size` passes |
-| Testbench, coverage, mutants | 12 of 12 runs pass; lines 99.0%, branches 98.4%; 28 of 30 mutants and 20 of 20 in control logic | v8 release | met |
-| Gate-level simulation, equivalence, structure, crossings, LVS, DRC | pass (DRC on sign-off's sample of 100 of 496 windows) | v8 release | met |
-| Comparison with the RTL | pass: 0 differences in 64 random runs; the proof leaves 2 of 24,119 compare points to them | v8 release (`rtl`) | met |
-| Power at the workload | 81.1 mW at TT (SRAMs 53.5, clock 7.9, leakage 1.29); leakage at SS 2.56 mW, an estimate | v8 release, v8 (`make leakage`) | reported |
-| Sign-off (`SIGNOFF PASS`) | `SIGNOFF FAIL`: 28 checks pass, `clocks` fails | v8 release | open |
+| Block time: 1,800 cycles from 32 entries, 2,000 at 28 | 1,847 cycles at 28 entries | v9 release (`bench`) | met |
+| About 50,000 cells, 16 to 48 register-file entries | 76,851 cells from synthesis at 28 entries, 79,172 in the final database without taps and fill | v9 release (`size`) | over the plan's estimate at every size; `size` passes |
+| Testbench, coverage, mutants | 12 of 12 runs pass; lines 99.0%, branches 98.4%; 28 of 30 mutants and 20 of 20 in control logic | v9 release | met |
+| Gate-level simulation, equivalence, structure, crossings, LVS, DRC | pass (DRC on sign-off's sample of 100 of 496 windows) | v9 release | met |
+| Comparison with the RTL | pass: 0 differences in 64 random runs; the proof leaves 2 of 7,501 registers' next states to them | v9 release (`rtl`) | met |
+| Power at the workload | 81.7 mW at TT (SRAMs 53.5, clock 8.4, leakage 1.29); leakage at SS 2.57 mW, an estimate | v9 release, v9 (`make leakage`) | reported |
+| Sign-off (`SIGNOFF PASS`) | `SIGNOFF PASS`: 29 checks pass, none pending | v9 release | met |
 
 ## RTL freeze and outline
 
@@ -45,19 +47,18 @@ The RTL is frozen at commit 9b7195b (stage A of the multipliers selects after it
 
 ## Departures from the requirements
 
-The register file does not give every bit six write sources and six 32-way read selects, as the requirements describe: W0 to W3 write rows of four entries (port j into column j), and the drain ports W4, W5, R4 and R5 reach only the queue entries at the top, W4 the even ones and W5 the odd ones. This saves an estimated 4,500 two-input multiplexers and 2,900 gates at 28 entries (the Salalah-PC specification, section Register file) and still meets the block time, 1,847 cycles against 2,000 (v8 release). The Salalah-PC design review, finding D1, names the test that covers it.
+The register file does not give every bit six write sources and six 32-way read selects, as the requirements describe: W0 to W3 write rows of four entries (port j into column j), and the drain ports W4, W5, R4 and R5 reach only the queue entries at the top, W4 the even ones and W5 the odd ones. This saves an estimated 4,500 two-input multiplexers and 2,900 gates at 28 entries (the Salalah-PC specification, section Register file) and still meets the block time, 1,847 cycles against 2,000 (v9 release). The Salalah-PC design review, finding D1, names the test that covers it.
 
 ## Open items and known weaknesses
 
-- Not signed off: in run v8, sign-off's `clocks` check finds 55 register clock pins over the 60 ps clock-slew limit at TT (72.9 ps at worst), all on 9 gated leaves of the register file. Each entry's clock gate drives 36 flops spread over about 40 um through a two-level tree of 7 to 10 sinks a leaf, and the far sinks see 62 to 73 ps where the leaf driver gives 10 to 12 ps, from the leaf wire on M2 to M4 (`runs/v6.rst`, `runs/v8.rst`). Two attempts are recorded: clock nets held to M5 to M7 overflowed global routing over the register file (run v7), and one SRAM clock pin a leaf cleared the two SRAM leaves that run v6 also had over (run v8). Not yet tried: a deeper tree under each gate, or `repair_clock_nets` with a shorter wire limit.
-- The `clk` spread is 54.9 ps at SS and at FF against the specification's 50 ps target (`make own-checks` fails on it); run v6 had 77.8 ps at SS and 45.8 ps at FF.
-- The die of runs v6 and v8 is 308.88 x 154.44 um (47,703 um2), not the 309.96 x 154.98 um fixed at RTL freeze: `flow/scripts/floorplan.tcl` sizes the die from the synthesised cell area at 54%, and the drain's split write ports (commit 36373df) made that area smaller. It meets the specification's limit of 48,100 um2; fixing the frozen outline in the script is for the next run.
-- Run v8's hold repair after the tree added 1,281 hold buffers against run v6's 195, after the 30% slew margin changed placement and the tree; why was not traced.
-- Releasing from one checkout took two passes of `make signoff`: the first, on a clean clone of b4525d8, found a -3.69 ps setup path in the ECO's extraction, and after the ECO gained setup swaps (c8861e3) the second reran the ECO and everything after it in the same clone (`runs/release_1_0.rst`).
-- `make check-views` fails on the scan outputs: both timing models give their clock-to-output 1.6 to 8.5 ps early, because the wire from the last flop of each chain to its south pin has a resistance that a Liberty table indexed by the SoC's load cannot hold. Every other arc agrees with the database within 1 ps or 0.5% (`doc/integration.rst`, section Timing models).
+- The `clk` spread misses the specification's 50 ps target by far: 113.9 ps at SS and 90.6 ps at FF in run v9 (`make own-checks` fails on it), against 54.9 ps in run v8. The latest registers are on the register file's gated trees, whose clock gates and first buffers stand in a column against working SRAM 0's west edge; there detailed routing spent its last five passes, and two stages of the latest register's clock read 93.6 and 70.3 ps extracted where a stage elsewhere takes 25 to 40 ps (`runs/v9.rst`). The tree stage's own estimate was 41.7 ps. Sign-off's setup, hold, slew and port-skew checks pass on these arrivals. Not yet tried: keeping the register file's clock gates and their first buffers off the SRAM's edge (a placement blockage or padding there before the tree), so that the mend after the tree has room.
+- Hold at FF has +2.4 ps at sign-off (run v8: +5.0 ps), on working SRAM 0's write data, and the flow's ECO report read -0.43 ps on the scan-in hop `scan_in[1]` to `u_ddc/long_word[23]/SI`, where sign-off, which takes the port budget from a reference register of its own, reads +3.2 ps. An ECO that also swaps the capturing flop to RVT ended at +2.39 ps on a copy (trial x9e, `runs/v9.rst`) and is not in the flow. Flat timing at the SoC may read a block's internal hold a few ps worse than the block alone.
+- Run v9's detailed routing took 1 hour 50 minutes, against run v8's 1 hour 15 minutes: its last five passes mended 172 to 28 violations in one spot, the column of clock gates and tree buffers west of working SRAM 0, on one or two threads each.
+- Hold repair after the tree adds many buffers: 1,696 in run v9 (v8: 1,281; v6: 195). In a trial on the same placement, 529 of them led to a scan flop's `SI`, 155 to SRAM inputs and about 1,000 to logic gates spread over the downconverter, the engine's control and drain and the register file; why the logic-gate paths need them was not traced (`runs/clock_slew_v9.rst`).
+- `make check-views` fails on the scan outputs: both timing models give their clock-to-output 2.1 to 7.7 ps early (run v9; 1.6 to 8.5 ps in run v8), because the wire from the last flop of each chain to its south pin has a resistance that a Liberty table indexed by the SoC's load cannot hold. Every other arc agrees with the database within 1 ps or 0.5% (`doc/integration.rst`, section Timing models).
 - The `rtl` check proves 24,117 of 24,119 compare points; `u_scheduler.blocks_dropped[1]` and `[2]` rest on its random runs (64 of 20,000 cycles), which show no difference. Why the proof leaves those two bits undecided was not traced.
 - The flow leaves `scan_en` free so that its tree and the shift paths' hold are built, and treats its paths into the `hclk` chain as false, since their input delay already counts the mean `clk` arrival. Sign-off holds `scan_en` in both modes and never sees that exception.
-- The power and IR checks take the typical corner, which is sign-off's default. `make leakage` gives the slow corner's leakage as an estimate (2.56 mW at SS against 1.29 mW at TT, v8), since the SRAMs' Liberty is typical only.
+- The power and IR checks take the typical corner, which is sign-off's default. `make leakage` gives the slow corner's leakage as an estimate (2.57 mW at SS against 1.29 mW at TT, v9), since the SRAMs' Liberty is typical only.
 - Two mutants survive (28 of 30 caught), both shown by reasoning to change no port behaviour: `waiting_maximum` cleared on accept, and the reset term of a working SRAM's read enable (`runs/first_function_runs.rst`).
 - The transform passes and the spectrum multiply can never overflow 16 bits, so their saturation logic never acts and the saturation case exercises only the output conversion and the downconverter.
 - The four-state reset simulation passes and fails when the core reset never asserts, but Icarus takes the else branch of an unknown condition, so a lost reset on a flop whose next value is known anyway goes unseen.
@@ -93,6 +94,6 @@ The project needs the installed `signoff` command, which is its sign-off (only `
 
     make test
 
-It runs the model's checks, regenerates the cases and fails if they differ from the committed ones, checks that the documents parse, runs the four-state reset simulation, runs `signoff` on lock, design, bench, coverage and mutants, takes the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), runs `signoff run --early` on the placed database, and holds the placed design to the floorplan and scan targets. The checks that need no layout run beside synthesis, and the early run beside the floorplan check. On a clean clone with an empty HOME, `.ci/run` passed in 11 minutes at commit 784867d and in 16 minutes at commit ad6b1fa with run v8's flow beside it (`runs/runs.rst`).
+It runs the model's checks, regenerates the cases and fails if they differ from the committed ones, checks that the documents parse, runs the four-state reset simulation, runs `signoff` on lock, design, bench, coverage and mutants, takes the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), runs `signoff run --early` on the placed database, and holds the placed design to the floorplan and scan targets. The checks that need no layout run beside synthesis, and the early run beside the floorplan check. On a clean clone with an empty HOME, `.ci/run` passed in 11 minutes at commit 784867d, in 16 minutes at commit ad6b1fa with run v8's flow beside it, and in 11 minutes at commit cbc9ec8 with run v9's routing beside it (`runs/runs.rst`).
 
-`make signoff` rebuilds everything from a clean checkout to the GDS, writes the hand-off views, and runs the full `signoff` run (recording its main figures in `runs/signoff.csv`), the project's own checks, the scan shift simulation, the read-back of the views and the leakage report. For run v8 the flow to GDS took about 2 hours (1 hour 15 minutes of it in detailed routing) on a 15-core machine (eight threads, twelve for detailed routing and the ECO) and the sign-off run 23 minutes. Other targets: `make final` (flow to the routed, filled database and GDS, the timing ECO included), `make views` (GDS, LEF, SS and FF Liberty each written in a session of its own from an SDC without `set_driving_cell`, netlist, SPEF, SDC in `build/views/`), `make check-views` (the views read back against the database), `make views-commit` (the LEF and both Liberty files into `views/`), `make own-checks` (utilization, SLVT share, the clock tree against its 50 ps target, the one-cycle register-file read, the nine-cycle loop), `make scan-check` (shift through every chain on the final netlist), `make leakage` (leakage at SS), `make cases`, `make bench`, `make mutants`, `make reset-check`, `make cells`, `make floorplan-picture ODB=...` (die, core, macros by role, cells by unit and pins of a placed database), and the stages `make synth`, `make floorplan`, `make place`, `make cts`, `make route`. A stage reruns when the content of its inputs changes.
+`make signoff` rebuilds everything from a clean checkout to the GDS, writes the hand-off views, and runs the full `signoff` run (recording its main figures in `runs/signoff.csv`), the project's own checks, the scan shift simulation, the read-back of the views and the leakage report. For run v9 the flow to GDS took 2 hours 21 minutes (1 hour 50 minutes of it in detailed routing) on a 15-core machine (eight threads, twelve for detailed routing and the ECO) and the sign-off run 17 minutes. Other targets: `make final` (flow to the routed, filled database and GDS, the timing ECO included), `make views` (GDS, LEF, SS and FF Liberty each written in a session of its own from an SDC without `set_driving_cell`, netlist, SPEF, SDC in `build/views/`), `make check-views` (the views read back against the database), `make views-commit` (the LEF and both Liberty files into `views/`), `make own-checks` (utilization, SLVT share, the clock tree against its 50 ps target, the one-cycle register-file read, the nine-cycle loop), `make scan-check` (shift through every chain on the final netlist), `make leakage` (leakage at SS), `make cases`, `make bench`, `make mutants`, `make reset-check`, `make cells`, `make floorplan-picture ODB=...` (die, core, macros by role, cells by unit and pins of a placed database), and the stages `make synth`, `make floorplan`, `make place`, `make cts`, `make route`. A stage reruns when the content of its inputs changes.
