@@ -563,8 +563,8 @@ Known limitations
 
 * The ``clk`` spread is 113.9 ps at SS and 90.6 ps at FF against the
   specification's 50 ps (run v9, own checks). The latest registers are on
-  the register file's gated trees, whose routed clock nets west of working
-  SRAM 0 are much slower than the tree stage estimated. Sign-off's setup,
+  the register file's gated trees, whose clock reaches them through a net of
+  the tree that crosses both working SRAMs. Sign-off's setup,
   hold, clock-slew and port-skew checks pass on these arrivals, and the port
   registers lie within 25.3 ps of the mean, but the block's internal margins
   are smaller than the target intended.

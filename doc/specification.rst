@@ -130,9 +130,10 @@ mended the leaves across macros, gave each SRAM clock pin its own buffer and
 padded to 8 ps inside the target, and its tree stage read 41.7 ps at SS with
 placement parasitics; extracted, it read 113.9 ps at SS and 90.6 ps at FF,
 63.9 ps over the target. Its latest registers are on the register file's
-gated trees, whose clock gates and first buffers stand in a column against
-working SRAM 0's west edge, where the routed clock nets are far slower than
-their estimate (Run v9, in runs/). The target is missed; the block's setup,
+gated trees, whose clock gates are fed through an inner net of the tree
+that runs from east of working SRAM 1 to west of working SRAM 0, across
+both, and whose first buffers stand in a column against working SRAM 0's
+west edge; the mend after the tree treats leaves only (Run v9, in runs/). The target is missed; the block's setup,
 hold, clock-slew and port-skew checks pass on those arrivals.
 
 Timing targets

@@ -220,6 +220,19 @@ spent its last passes, and their extracted wires are much slower than the
 tree stage's placement estimate (the padding read the latest sink at
 397.7 ps). Sign-off's timing, slew and port-skew checks pass on these
 arrivals; the spread is a target of the specification's, set for margin.
-The cause of that column is the tree builder's placement of the register
-file's gates and first buffers on the SRAM's edge, which the mend after the
-tree does not move.
+Where the time goes, from the final database: ``clkbuf_1_0_0_clk`` stands
+at (156.1, 122.8) um, east of working SRAM 1, and drives the three buffers
+that feed the register file's clock gates, at (95.4 to 97.0, 117.7 to
+121.2) um, west of working SRAM 0. Its net crosses both SRAMs' band
+(y = 103.7 to 137.3 um), which blocks M1 to M4: the same fault as the leaves
+across macros, on an inner net of the tree, which the mend after the tree
+does not treat (it treats leaves only). Run v8's tree had no such net
+(its gate leaves were fed from x = 153 to 163 um at y = 122 um through
+other buffers).
+
+The same scratch session on ``5_1_grt.odb`` with global-routing parasitics
+already reads those stages at 90.7 and 77.4 ps and the latest register at
+475.2 ps, so the spread can be judged at global routing; the trials before
+run v9 judged clock slew there, not the spread. Next to try: the mend for
+every net of the tree, not only leaves, and the ``clk`` spread read at
+global routing before detailed routing starts.

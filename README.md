@@ -51,7 +51,7 @@ The register file does not give every bit six write sources and six 32-way read 
 
 ## Open items and known weaknesses
 
-- The `clk` spread misses the specification's 50 ps target by far: 113.9 ps at SS and 90.6 ps at FF in run v9 (`make own-checks` fails on it), against 54.9 ps in run v8. The latest registers are on the register file's gated trees, whose clock gates and first buffers stand in a column against working SRAM 0's west edge; there detailed routing spent its last five passes, and two stages of the latest register's clock read 93.6 and 70.3 ps extracted where a stage elsewhere takes 25 to 40 ps (`runs/v9.rst`). The tree stage's own estimate was 41.7 ps. Sign-off's setup, hold, slew and port-skew checks pass on these arrivals. Not yet tried: keeping the register file's clock gates and their first buffers off the SRAM's edge (a placement blockage or padding there before the tree), so that the mend after the tree has room.
+- The `clk` spread misses the specification's 50 ps target by far: 113.9 ps at SS and 90.6 ps at FF in run v9 (`make own-checks` fails on it), against 54.9 ps in run v8. The latest registers are on the register file's gated trees, whose clock gates and first buffers stand in a column against working SRAM 0's west edge; there detailed routing spent its last five passes, and two stages of the latest register's clock read 93.6 and 70.3 ps extracted where a stage elsewhere takes 25 to 40 ps (`runs/v9.rst`). The tree stage's own estimate was 41.7 ps. Sign-off's setup, hold, slew and port-skew checks pass on these arrivals. The slowest stage is an inner net of the tree, `clknet_1_0_0_clk`, which runs from east of working SRAM 1 to the register file's clock-gate buffers west of working SRAM 0, across both SRAMs; the mend after the tree treats only leaves across a macro. Global routing's parasitics already show it (latest register 475.2 ps at SS), so it can be judged there. Not yet tried: the mend for every net of the tree, judged by the spread at global routing.
 - Hold at FF has +2.4 ps at sign-off (run v8: +5.0 ps), on working SRAM 0's write data, and the flow's ECO report read -0.43 ps on the scan-in hop `scan_in[1]` to `u_ddc/long_word[23]/SI`, where sign-off, which takes the port budget from a reference register of its own, reads +3.2 ps. An ECO that also swaps the capturing flop to RVT ended at +2.39 ps on a copy (trial x9e, `runs/v9.rst`) and is not in the flow. Flat timing at the SoC may read a block's internal hold a few ps worse than the block alone.
 - Run v9's detailed routing took 1 hour 50 minutes, against run v8's 1 hour 15 minutes: its last five passes mended 172 to 28 violations in one spot, the column of clock gates and tree buffers west of working SRAM 0, on one or two threads each.
 - Hold repair after the tree adds many buffers: 1,696 in run v9 (v8: 1,281; v6: 195). In a trial on the same placement, 529 of them led to a scan flop's `SI`, 155 to SRAM inputs and about 1,000 to logic gates spread over the downconverter, the engine's control and drain and the register file; why the logic-gate paths need them was not traced (`runs/clock_slew_v9.rst`).
