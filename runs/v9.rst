@@ -224,7 +224,10 @@ Where the time goes, from the final database: ``clkbuf_1_0_0_clk`` stands
 at (156.1, 122.8) um, east of working SRAM 1, and drives the three buffers
 that feed the register file's clock gates, at (95.4 to 97.0, 117.7 to
 121.2) um, west of working SRAM 0. Its net crosses both SRAMs' band
-(y = 103.7 to 137.3 um), which blocks M1 to M4: the same fault as the leaves
+(y = 103.7 to 137.3 um), which blocks M1 to M4, and its global route
+(``route.guide``) climbs to M7 at x = 97 um, runs north round both SRAMs
+and then east on M4 at y = 146 um from x = 101 to 144 um: about twice the
+straight distance, much of it on M4. It is the same fault as the leaves
 across macros, on an inner net of the tree, which the mend after the tree
 does not treat (it treats leaves only). Run v8's tree had no such net
 (its gate leaves were fed from x = 153 to 163 um at y = 122 um through
