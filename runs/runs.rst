@@ -192,7 +192,9 @@ CI on a clean clone (``.ci/run`` with an empty HOME) passed in 34 minutes at
 commit ac6fb1e, in 11 minutes at commit 784867d on the faster machine of run
 v6, in 16 minutes at commit ad6b1fa while run v8's flow ran beside it, in
 14 minutes at commit 0e41cb9, the release's documents in place, and in 11
-minutes at commit cbc9ec8 while run v9's routing ran beside it: the
+minutes at commit cbc9ec8 while run v9's routing ran beside it, in 12
+minutes at commit 9933262 and in 11 minutes at commit 554b59e, the
+documents of release 1.1 in place: the
 model's checks, the cases unchanged, the documents, the reset check, lock,
 design, bench, coverage and mutants, the flow through global placement with
 its checks, the early sign-off run and the floorplan and scan check.
