@@ -64,7 +64,11 @@ Scan and clock gating
 
 Clock gates are ASAP7 ``ICGx1_ASAP7_75t_R`` cells behind ``spc_clock_gate``.
 There is one on each register-file entry and one on each unit that idles
-between blocks. Their test-enable pins are driven by ``scan_en``.
+between blocks. Their test-enable pins are driven by ``scan_en``. Where a
+gate's registers lie on both sides of a macro, as each register-file entry's
+do about working SRAM 0, the flow copies the gate so that each copy clocks
+the registers on one side (section Clock tree); every copy has the entry's
+enable.
 
 Scan is full, in eight chains, and no chain crosses a clock domain. The ``clk``
 chains are of equal length and the ``hclk`` chain is no longer than them. Eight
@@ -100,6 +104,23 @@ two on opposite sides of it and both within its span) is mended: if all its
 sinks lie across, the buffer and the builder's dummy loads move to their
 centre; if some do, a copy of the buffer on the same input net drives them
 from their centre. The sinks stay at the same depth of the tree.
+
+The same holds for the gated trees and the inner nets of the tree. Before the
+tree, a clock gate of under 100 registers whose registers lie across a macro
+from one another is split: the registers are grouped so that none is across a
+macro from another of its group, the gate moves to the centre of the largest
+group, and a copy of it on the same clock, enable and test-enable nets clocks
+each other group from that group's centre. Each register-file entry's 36
+registers lie on both sides of working SRAM 0, so each entry gets a gate on
+either side of it. After the tree, each load of a clock net that lies across
+macros from its driver is driven from a point past the macros' north or south
+edge (east or west for a vertical crossing), whichever detour is shorter: the
+driver moves there when all its loads take the detour, far buffers move there
+when their own loads are then clear of the macros, and otherwise a repeater
+is added. Both wires then have a clear L-shaped route, so the placement
+estimate that the padding reads follows the route. The tree builder's delay
+buffers above the latest sink are then removed, one at a time, while the
+latest sink lies below one.
 
 The ``clk`` tree is built to a spread of at most 50 ps over every register and
 SRAM clock pin, at SS and at FF. The port budgets set this figure. Port delays
