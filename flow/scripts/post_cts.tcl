@@ -276,6 +276,7 @@ proc mend_nets_across_macros {} {
   }
   set repeaters 0
   set moved 0
+  set max_move [expr {20 * $units}]
   foreach net $nets {
     set driver ""
     set loads {}
@@ -381,10 +382,19 @@ proc mend_nets_across_macros {} {
           set load_y [expr {$centre_y > $driver_y ? [lindex $key 2] : [lindex $key 3]}]
           set point [list $x [expr {int($load_y)}]]
         }
+        # A far buffer moves only a short way, at most max_move: in run v10
+        # this rule moved 7 leaf buffers of clknet_4_2_0_clk_regs some 50 um
+        # from their registers, which then read up to 90.6 ps of clock slew
+        # at TT against the 60 ps limit.
         set clear 1
         foreach iterm $group {
           set load_inst [$iterm getInst]
           if {![regexp {^BUF} [[$load_inst getMaster] getName]]} {
+            set clear 0
+            break
+          }
+          lassign [$load_inst getLocation] load_x load_y
+          if {abs($load_x - [lindex $point 0]) + abs($load_y - [lindex $point 1]) > $max_move} {
             set clear 0
             break
           }
