@@ -64,11 +64,7 @@ Scan and clock gating
 
 Clock gates are ASAP7 ``ICGx1_ASAP7_75t_R`` cells behind ``spc_clock_gate``.
 There is one on each register-file entry and one on each unit that idles
-between blocks. Their test-enable pins are driven by ``scan_en``. Where a
-gate's registers lie on both sides of a macro, as each register-file entry's
-do about working SRAM 0, the flow copies the gate so that each copy clocks
-the registers on one side (section Clock tree); every copy has the entry's
-enable.
+between blocks. Their test-enable pins are driven by ``scan_en``.
 
 Scan is full, in eight chains, and no chain crosses a clock domain. The ``clk``
 chains are of equal length and the ``hclk`` chain is no longer than them. Eight
@@ -105,23 +101,6 @@ sinks lie across, the buffer and the builder's dummy loads move to their
 centre; if some do, a copy of the buffer on the same input net drives them
 from their centre. The sinks stay at the same depth of the tree.
 
-The same holds for the gated trees and the inner nets of the tree. Before the
-tree, a clock gate of under 100 registers whose registers lie across a macro
-from one another is split: the registers are grouped so that none is across a
-macro from another of its group, the gate moves to the centre of the largest
-group, and a copy of it on the same clock, enable and test-enable nets clocks
-each other group from that group's centre. Each register-file entry's 36
-registers lie on both sides of working SRAM 0, so each entry gets a gate on
-either side of it. After the tree, each load of a clock net that lies across
-macros from its driver is driven from a point past the macros' north or south
-edge (east or west for a vertical crossing), whichever detour is shorter: the
-driver moves there when all its loads take the detour, far buffers move there
-when their own loads are then clear of the macros, and otherwise a repeater
-is added. Both wires then have a clear L-shaped route, so the placement
-estimate that the padding reads follows the route. The tree builder's delay
-buffers above the latest sink are then removed, one at a time, while the
-latest sink lies below one.
-
 The ``clk`` tree is built to a spread of at most 50 ps over every register and
 SRAM clock pin, at SS and at FF. The port budgets set this figure. Port delays
 count from the mean ``clk`` arrival, and a register on a port path may lie at
@@ -156,6 +135,17 @@ that runs from east of working SRAM 1 to west of working SRAM 0, across
 both, and whose first buffers stand in a column against working SRAM 0's
 west edge; the mend after the tree treats leaves only (Run v9, in runs/). The target is missed; the block's setup,
 hold, clock-slew and port-skew checks pass on those arrivals.
+
+Run v10 tried a flow that split each register-file entry's clock gate into
+one for the registers on either side of working SRAM 0, drove every tree net
+that crosses a macro from a point past the macro's edge, removed a delay
+buffer above the latest sink, padded the SRAM clock pins with the registers
+and padded the early leaves again on global-routing parasitics. Its final
+database read a spread of 55.7 ps at SS and 55.2 ps at FF, but sign-off
+failed its clock-pin slew (90.6 ps at TT on 139 pins), since the mend moved
+seven leaf buffers some 50 um from their registers, and the split gates' leaves
+spread wider than before. The flow is run v9's again, and run v10's changes
+wait for a fix of both (Run v10 and the trials before it, in runs/).
 
 Timing targets
 --------------

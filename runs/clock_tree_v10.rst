@@ -35,6 +35,9 @@ latest.
 Fixes
 -----
 
+In the flow of commit 9b79086 (the flow on main went back to release 1.1's
+after run v10, in commit d21bf43):
+
 1. Clock gates at their registers (``flow/scripts/pre_cts.tcl``). A clock
    gate of under 100 registers whose registers lie across a macro from one
    another is split: the registers are grouped so that none is across a
@@ -159,4 +162,37 @@ about 49 ps at SS and 44 ps at FF, at the edge of the target. Trial x10f,
 the tree stage of the committed flow (9b79086) on the same placement,
 repeated x10e's padding and hold lines exactly.
 
-Run v10 is ``make signoff`` on a clean checkout of commit 9b79086.
+Run v10 is ``make signoff`` on a clean checkout of commit 9b79086. These
+trials did not read the clock-pin slew at TT at global routing, which run
+v9's trials had: run v10's sign-off then failed it (90.6 ps, 139 pins), and
+x10g's global route already read 129 pins over. The outcome, a further trial
+(x10h) and the return of the flow to release 1.1's are in `Run v10
+<v10.rst>`_.
+
+Hold buffers after the tree
+---------------------------
+
+Trial x10e's tree stage added 1,778 hold buffers. Of those whose chain of
+hold buffers first reaches a logic gate (1,158, the share that run v9's
+record left untraced), every fourth (289) was followed to the endpoint of its
+shortest path at FF on the placement estimate, in a scratch session on
+x10e's tree database (``4_cts.odb``)::
+
+    KIND    93 SRAM fakeram7_64x256 wd_in
+    KIND    91 SDFHx1 D
+    KIND    33 SRAM fakeram7_256x256 wd_in
+    KIND    32 SRAM fakeregfile_128x64 wdata_in
+    KIND    27 SRAM fakeram_256x128 wd_in
+    KIND     6 SDFHx1 SI
+    KIND     2 SRAM fakeregfile_128x64 waddr_in
+    KIND     2 SRAM fakeram7_64x256 addr_in
+    KIND     1 SRAM fakeregfile_128x64 raddr_in
+    KIND     1 SRAM fakeram_256x128 we_in
+    KIND     1 SRAM fakeram_256x128 addr_in
+
+Two thirds of them (190 of 289) end at an SRAM input, mostly write data,
+through a gate ahead of the pin. The SRAM views ask 50 ps of hold at every
+pin (``library hold time 50.0`` in each of ten paths reported in full, every
+40th of the 1,158, all of which end at an SRAM, nine at the history SRAM
+and one at working SRAM 0, and hold by 13.7 to 53.4 ps with their buffers). The 91 that
+end at a flop's ``D`` were not traced further.

@@ -184,6 +184,25 @@ until a stage reports them. Area is the standard-cell area after the stage
      - 10,448 (sign-off)
      - `Run v9 <v9.rst>`_, `Release 1.1 <release_1_1.rst>`_
 
+   * - v10
+     - 36373df (flow of 9b79086: clock gates split across macros, tree nets
+       across macros mended, delay buffers above the latest sink removed,
+       SRAM pins padded, padding again after global routing, output buffers
+       at their pins)
+     - final database and GDS; full sign-off run (``SIGNOFF FAIL`` on
+       ``clocks``: clock-pin slew 90.6 ps at TT, 139 pins); not released
+     - +0.026 after global routing; the ECO's extraction +12.18; sign-off:
+       +12.2 at SS
+     - 0 at sign-off
+     - 1,778 hold buffers at the tree and 338 at global routing; the ECO
+       swapped 12 cells to RVT; sign-off: +5.2 ps at FF
+     - 0 at global routing
+     - 0 router violations after 10 passes; sign-off: 0 in ``routing`` and
+       ``drc``
+     - 10,514 (sign-off)
+     - `Run v10 <v10.rst>`_, `Clock tree spread (trials before run v10)
+       <clock_tree_v10.rst>`_
+
 Function runs (bench, coverage, mutants) are recorded in
 `First sign-off runs of the testbench, coverage and mutants
 <first_function_runs.rst>`_.

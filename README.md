@@ -12,6 +12,10 @@ This is release 1.1 of the block, at commit 3d4d997 (views and recorded figures 
 
 Release 1.0 (run v8, `runs/release_1_0.rst`) failed sign-off on the clock-pin slew of the register file's gated leaves; run v9 traced that to leaf buffers standing on the far side of working SRAM 0 from their registers and mended it after the tree (`runs/clock_slew_v9.rst`). Not every target is met: the project's own clock-tree check fails, since the `clk` registers spread over 113.9 ps at SS against the specification's 50 ps target (open items).
 
+## Run v10, after release 1.1 (not released)
+
+Run v10 (`make signoff` on a clean checkout of commit 9b79086, `runs/v10.rst`) took the `clk` spread from 113.9 to 55.7 ps at SS and from 90.6 to 55.2 ps at FF, by splitting the register file's clock gates across working SRAM 0, mending every tree net that crosses a macro and padding the early leaves again on global-routing parasitics (`runs/clock_tree_v10.rst`). Its ECO needed 12 swaps (v9: 68), sign-off read setup +12.2 ps at SS and hold +5.2 ps at FF, and `make check-views` passed, with each output port's buffer at its pin. Its sign-off run **fails** `clocks`: the clock-pin slew at TT reads 90.6 ps against 60 ps on 139 of 7,379 register clock pins, because the new mend moved 7 leaf buffers of one tree net some 50 um from their registers, and the split gates' leaves spread wider than before. Global routing already showed it (129 pins over), but the trials before the run did not read the clock-pin slew there. A follow-up that limits the mend's moves (commit c70a89b, trial x10h) still read 41 pins over at global routing, on the split gates' leaves. Run v10 is therefore not released; release 1.1 and its views stay, and the flow on main is release 1.1's again (commit d21bf43), so that `make signoff` on main rebuilds release 1.1's signed-off block. Run v10's changes wait in commits 9b79086 and c70a89b.
+
 Figures name the run that made them (`runs/runs.rst`). "v9 release" is that release run (its figures equal those of the sign-off run inside `make signoff`), "v9" the flow's own reports of the run, and "own checks" the project's scripts on its final database, all in `runs/v9.rst`.
 
 | Target (requirements) | Measured | Run | State |
@@ -51,11 +55,11 @@ The register file does not give every bit six write sources and six 32-way read 
 
 ## Open items and known weaknesses
 
-- The `clk` spread misses the specification's 50 ps target by far: 113.9 ps at SS and 90.6 ps at FF in run v9 (`make own-checks` fails on it), against 54.9 ps in run v8. The latest registers are on the register file's gated trees, whose clock gates and first buffers stand in a column against working SRAM 0's west edge; there detailed routing spent its last five passes, and two stages of the latest register's clock read 93.6 and 70.3 ps extracted where a stage elsewhere takes 25 to 40 ps (`runs/v9.rst`). The tree stage's own estimate was 41.7 ps. Sign-off's setup, hold, slew and port-skew checks pass on these arrivals. The slowest stage is an inner net of the tree, `clknet_1_0_0_clk`, which runs from east of working SRAM 1 to the register file's clock-gate buffers west of working SRAM 0, across both SRAMs; the mend after the tree treats only leaves across a macro. Global routing's parasitics already show it (latest register 475.2 ps at SS), so it can be judged there. Not yet tried: the mend for every net of the tree, judged by the spread at global routing.
-- Hold at FF has +2.4 ps at sign-off (run v8: +5.0 ps), on working SRAM 0's write data, and the flow's ECO report read -0.43 ps on the scan-in hop `scan_in[1]` to `u_ddc/long_word[23]/SI`, where sign-off, which takes the port budget from a reference register of its own, reads +3.2 ps. An ECO that also swaps the capturing flop to RVT ended at +2.39 ps on a copy (trial x9e, `runs/v9.rst`) and is not in the flow. Flat timing at the SoC may read a block's internal hold a few ps worse than the block alone.
-- Run v9's detailed routing took 1 hour 50 minutes, against run v8's 1 hour 15 minutes: its last five passes mended 172 to 28 violations in one spot, the column of clock gates and tree buffers west of working SRAM 0, on one or two threads each.
-- Hold repair after the tree adds many buffers: 1,696 in run v9 (v8: 1,281; v6: 195). In a trial on the same placement, 529 of them led to a scan flop's `SI`, 155 to SRAM inputs and about 1,000 to logic gates spread over the downconverter, the engine's control and drain and the register file; why the logic-gate paths need them was not traced (`runs/clock_slew_v9.rst`).
-- `make check-views` fails on the scan outputs: both timing models give their clock-to-output 2.1 to 7.7 ps early (run v9; 1.6 to 8.5 ps in run v8), because the wire from the last flop of each chain to its south pin has a resistance that a Liberty table indexed by the SoC's load cannot hold. Every other arc agrees with the database within 1 ps or 0.5% (`doc/integration.rst`, section Timing models).
+- The `clk` spread misses the specification's 50 ps target: 113.9 ps at SS and 90.6 ps at FF in run v9, the release (`make own-checks` fails on it), and 55.7 ps at SS and 55.2 ps at FF in run v10, which is not released. Three attempts have not closed it: run v8's padding to the target (54.9 ps), run v9's mend of leaves across macros (113.9 ps, an inner net of the tree then ran across both working SRAMs) and run v10's split clock gates, mended tree nets and padding on global-routing parasitics (55.7 ps). In run v10 the 15 latest of the tree's 498 leaves are all gated leaves of the register file (411 to 421 ps at SS against 365 to 410 ps for the rest), each behind an `ICGx1` clock gate, and extraction put the spread 16 to 19 ps above the global-routing figure that the padding aimed at (it allowed 12). Not yet tried: a fix of the split gates' wide leaves (the cause of run v10's clock-pin slew failure), a stronger clock gate on the register file's entries, and a larger allowance in the padding after global routing. Sign-off's setup, hold and port-skew checks pass on run v9's and run v10's arrivals.
+- Hold at FF has +2.4 ps at sign-off in release 1.1 (run v8: +5.0 ps; run v10: +5.2 ps), on working SRAM 0's write data, and run v9's ECO report read -0.43 ps on the scan-in hop `scan_in[1]` to `u_ddc/long_word[23]/SI`, where sign-off, which takes the port budget from a reference register of its own, reads +3.2 ps. Flat timing at the SoC may read a block's internal hold a few ps worse than the block alone.
+- Detailed routing takes long: 1 hour 50 minutes in run v9, its last five passes on one spot west of working SRAM 0, and 2 hours 28 minutes in run v10, whose second and third passes took 27 and 25 minutes each; where run v10's violations lay was not read.
+- Hold repair after the tree adds many buffers: 1,696 in run v9 and 1,778 in run v10 (v8: 1,281; v6: 195). On run v10's tree (trial x10e), of the 1,158 whose chain first reaches a logic gate, a sample of one in four ends two times in three at an SRAM input, mostly write data, whose view asks 50 ps of hold at every pin; the third that ends at a flop's `D` was not traced (`runs/clock_tree_v10.rst`).
+- `make check-views` fails on release 1.1's views (run v9): both timing models give the scan outputs' clock-to-output 2.1 to 7.7 ps early (1.6 to 8.5 ps in run v8), because the wire from each chain's last buffer, 22 to 148 um from its south pin, has a resistance that a Liberty table indexed by the SoC's load cannot hold. Every other arc agrees with the database within 1 ps or 0.5% (`doc/integration.rst`, section Timing models). Run v10's flow moved each output port's buffer to its pin, and `make check-views` passed on its database and views (scan outputs within 0.60 ps); that change waits with run v10's others, and those views are not released.
 - The `rtl` check proves 24,117 of 24,119 compare points; `u_scheduler.blocks_dropped[1]` and `[2]` rest on its random runs (64 of 20,000 cycles), which show no difference. Why the proof leaves those two bits undecided was not traced.
 - The flow leaves `scan_en` free so that its tree and the shift paths' hold are built, and treats its paths into the `hclk` chain as false, since their input delay already counts the mean `clk` arrival. Sign-off holds `scan_en` in both modes and never sees that exception.
 - The power and IR checks take the typical corner, which is sign-off's default. `make leakage` gives the slow corner's leakage as an estimate (2.57 mW at SS against 1.29 mW at TT, v9), since the SRAMs' Liberty is typical only.
