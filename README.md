@@ -14,7 +14,7 @@ Release 1.0 (run v8, `runs/release_1_0.rst`) failed sign-off on the clock-pin sl
 
 ## Run v10, after release 1.1 (not released)
 
-Run v10 (`make signoff` on a clean checkout of commit 9b79086, `runs/v10.rst`) took the `clk` spread from 113.9 to 55.7 ps at SS and from 90.6 to 55.2 ps at FF, by splitting the register file's clock gates across working SRAM 0, mending every tree net that crosses a macro and padding the early leaves again on global-routing parasitics (`runs/clock_tree_v10.rst`). Its ECO needed 12 swaps (v9: 68), sign-off read setup +12.2 ps at SS and hold +5.2 ps at FF, and `make check-views` passed, with each output port's buffer at its pin. Its sign-off run **fails** `clocks`: the clock-pin slew at TT reads 90.6 ps against 60 ps on 139 of 7,379 register clock pins, because the new mend moved 7 leaf buffers of one tree net some 50 um from their registers, and the split gates' leaves spread wider than before. Global routing already showed it (129 pins over), but the trials before the run did not read the clock-pin slew there. A follow-up that limits the mend's moves (commit c70a89b, trial x10h) still read 41 pins over at global routing, on the split gates' leaves. Run v10 is therefore not released; release 1.1 and its views stay, and the flow on main is release 1.1's again (commit d21bf43), so that `make signoff` on main rebuilds release 1.1's signed-off block. Run v10's changes wait in commits 9b79086 and c70a89b.
+Run v10 (`make signoff` on a clean checkout of commit 9b79086, `runs/v10.rst`) took the `clk` spread from 113.9 to 55.7 ps at SS and from 90.6 to 55.2 ps at FF, by splitting the register file's clock gates across working SRAM 0, mending every tree net that crosses a macro and padding the early leaves again on global-routing parasitics (`runs/clock_tree_v10.rst`). Its ECO needed 12 swaps (v9: 68), sign-off read setup +12.2 ps at SS and hold +5.2 ps at FF, and `make check-views` passed, with each output port's buffer at its pin. Its sign-off run **fails** `clocks`: the clock-pin slew at TT reads 90.6 ps against 60 ps on 139 of 7,379 register clock pins, because the new mend moved 7 leaf buffers of one tree net some 50 um from their registers, and the split gates' leaves spread wider than before. Global routing already showed it (129 pins over), but the trials before the run did not read the clock-pin slew there. A follow-up that limits the mend's moves (commit c70a89b, trial x10h) still read 41 pins over at global routing, on the split gates' leaves. Run v10 is therefore not released; release 1.1 and its views stay, and the flow on main is release 1.1's again (commit d21bf43), so that `make signoff` on main runs release 1.1's flow (not rerun since). Run v10's changes wait in commits 9b79086 and c70a89b.
 
 Figures name the run that made them (`runs/runs.rst`). "v9 release" is that release run (its figures equal those of the sign-off run inside `make signoff`), "v9" the flow's own reports of the run, and "own checks" the project's scripts on its final database, all in `runs/v9.rst`.
 
