@@ -213,7 +213,9 @@ v6, in 16 minutes at commit ad6b1fa while run v8's flow ran beside it, in
 14 minutes at commit 0e41cb9, the release's documents in place, and in 11
 minutes at commit cbc9ec8 while run v9's routing ran beside it, in 12
 minutes at commit 9933262 and in 11 minutes at commit 554b59e, the
-documents of release 1.1 in place: the
+documents of release 1.1 in place, in 12 minutes at commit 9b79086 (run
+v10's flow) and in 13 minutes at commit e53db44, the flow of release 1.1
+again with run v10's records: the
 model's checks, the cases unchanged, the documents, the reset check, lock,
 design, bench, coverage and mutants, the flow through global placement with
 its checks, the early sign-off run and the floorplan and scan check.
