@@ -1,6 +1,6 @@
 # Implementation flow, OpenROAD-flow-scripts on ASAP7
 
-FLOW_VARIANT ?= v9
+FLOW_VARIANT ?= v11
 DESIGN_JSON ?= design.json
 FLOW_WORK := build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/salalah_pc/$(FLOW_VARIANT)
@@ -49,13 +49,13 @@ $(FLOW_STAMPS)/place.hash: $(FLOW_RESULTS)/2_floorplan.odb FORCE
 	$(call stage_stamp,place,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc)
 
 $(FLOW_STAMPS)/cts.hash: $(FLOW_RESULTS)/3_3_place_gp.odb FORCE
-	$(call stage_stamp,place cts,$(FLOW_RESULTS)/3_3_place_gp.odb $(CURDIR)/flow/scripts/scan_reorder.tcl)
+	$(call stage_stamp,place cts,$(FLOW_RESULTS)/3_3_place_gp.odb $(CURDIR)/flow/scripts/scan_reorder.tcl $(CURDIR)/flow/scripts/clock_padding.tcl)
 
 $(FLOW_STAMPS)/route.hash: $(FLOW_RESULTS)/4_cts.odb FORCE
-	$(call stage_stamp,grt route,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(CURDIR)/flow/scripts/repair_slew.tcl)
+	$(call stage_stamp,grt route,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(CURDIR)/flow/scripts/repair_slew.tcl $(CURDIR)/flow/scripts/clock_padding.tcl)
 
 $(FLOW_STAMPS)/eco.hash: $(FLOW_RESULTS)/5_2_route.odb FORCE
-	$(call stage_stamp,route,$(FLOW_RESULTS)/5_2_route.odb $(CURDIR)/flow/scripts/eco.tcl)
+	$(call stage_stamp,route,$(FLOW_RESULTS)/5_2_route.odb $(CURDIR)/flow/scripts/eco.tcl $(CURDIR)/flow/scripts/clock_padding.tcl)
 
 $(FLOW_STAMPS)/final.hash: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call stage_stamp,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc)

@@ -1,9 +1,11 @@
 # Timing ECO on the routed database
-# Detailed routing leaves the last picoseconds of hold and setup that only
-# the extracted wires show. This stage mends hold by swapping cells for their
-# slower twins of another threshold voltage and setup by swapping them for
-# their faster twins, places the fill, and extracts again. It reads 5_2_route.odb and writes 5_3_fillcell.odb in place of the
-# flow's own fill step.
+# Detailed routing leaves the last picoseconds of clock spread, hold and
+# setup that only the extracted wires show. This stage narrows the clk spread
+# by swapping clock-tree cells for twins of another threshold voltage, mends
+# hold by swapping cells for their slower twins and setup by swapping them
+# for their faster twins, places the fill, and extracts again. It reads
+# 5_2_route.odb and writes 5_3_fillcell.odb in place of the flow's own fill
+# step.
 #
 # The twins share their footprint and pins, so no wire moves and nothing is
 # rerouted. An ECO that inserted buffers and rerouted the touched nets
@@ -124,6 +126,150 @@ extract_both_corners $::env(RESULTS_DIR)/5_eco_before.spef
 report_eco_timing before
 report_check_types -max_slew -max_capacitance -violators
 set swaps {}
+
+# Clock spread
+# The leaf padding after global routing balances the clk sinks on
+# global-routing parasitics, which put the tree's wires slower than
+# extraction does, and not evenly: in run v10 the extracted arrivals at SS
+# were 30 to 52 ps earlier than on global-routing parasitics, 30 ps on
+# average for the register file's gated leaves and 43 ps for the rest, so a
+# spread of 39.7 ps at global routing read 55.7 ps extracted, against the
+# specification's 50 ps target. Here the spread is read on the extracted
+# database and narrowed by swapping clock-tree cells for twins of another
+# threshold voltage, which share their footprint, so that no wire moves: a
+# cell above the latest sinks takes a faster twin (LVT to SLVT, RVT to LVT),
+# a cell above the earliest a slower one (LVT to RVT). A leaf buffer, which
+# drives register clock pins, is never slowed, so that the clock-pin slew
+# does not rise. A swap is kept only if it lowers the sinks' total excess
+# over the window above the earliest sink and short of the window below the
+# latest, and widens neither corner's spread; the hold and setup swaps below then see the new arrivals.
+# The spread is read as the clock-tree check reads it, late arrivals at SS;
+# FF's late arrivals are the early ones scaled by the derates (1.05 / 0.95),
+# so FF's early spread is held to the target scaled by the inverse.
+source [file join [file dirname [info script]] clock_padding.tcl]
+set eco_spread_target 46
+set eco_spread_target_early [expr {$eco_spread_target * 0.95 / 1.05}]
+clock_padding_sram_pins
+set clk_sinks [concat [all_registers -clock clk -clock_pins] $::sram_sta_pins]
+
+# Every clock-tree cell above each sink, and the sinks below each cell
+set cone [dict create]
+set leaf_cells [dict create]
+set index 0
+foreach pin $clk_sinks {
+  set iterm [sta::sta_to_db_pin $pin]
+  set first 1
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} break
+    dict lappend cone [$driver getName] $index
+    if {$first} {
+      dict set leaf_cells [$driver getName] 1
+      set first 0
+    }
+    set iterm ""
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set iterm $input
+      }
+    }
+    if {$iterm eq "" || [$iterm getNet] eq "NULL"} break
+  }
+  incr index
+}
+# the path above each sink, widest cone first
+set paths [dict create]
+dict for {name members} $cone {
+  foreach member $members {
+    dict lappend paths $member [list [llength $members] $name]
+  }
+}
+dict for {member cells} $paths {
+  dict set paths $member [lmap cell [lsort -integer -decreasing -index 0 $cells] {lindex $cell 1}]
+}
+
+proc clk_spread_state {} {
+  set late {}
+  set early {}
+  foreach pin $::clk_sinks {
+    set arrivals [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    foreach arrival $arrivals {
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "no clock arrival at [get_full_name $pin]"
+      }
+    }
+    lappend late [lindex $arrivals 0]
+    lappend early [lindex $arrivals 1]
+  }
+  set first_late [tcl::mathfunc::min {*}$late]
+  set first_early [tcl::mathfunc::min {*}$early]
+  set last_late [tcl::mathfunc::max {*}$late]
+  set last_early [tcl::mathfunc::max {*}$early]
+  set excess 0.0
+  foreach a $late b $early {
+    set excess [expr {$excess + max(0.0, $a - $first_late - $::eco_spread_target) + max(0.0, $last_late - $::eco_spread_target - $a) \
+      + max(0.0, $b - $first_early - $::eco_spread_target_early) + max(0.0, $last_early - $::eco_spread_target_early - $b)}]
+  }
+  return [list [expr {$last_late - $first_late}] [expr {$last_early - $first_early}] $excess $late $early]
+}
+
+set clock_swaps 0
+set tried [dict create]
+lassign [clk_spread_state] spread_late spread_early excess late early
+puts [format "ECO clock spread before: %.1f ps at SS (late), %.1f ps at FF (early), excess %.1f ps" $spread_late $spread_early $excess]
+for {set step_count 0} {$step_count < 400} {incr step_count} {
+  if {$spread_late <= $eco_spread_target && $spread_early <= $eco_spread_target_early} break
+  # the side with the larger share of its corner's excess goes first
+  set swapped 0
+  foreach side {late early} {
+    if {$swapped} break
+    set arrivals [expr {$spread_late / $eco_spread_target >= $spread_early / $eco_spread_target_early ? $late : $early}]
+    if {$side eq "late"} {
+      set sink [lsearch -exact -real $arrivals [tcl::mathfunc::max {*}$arrivals]]
+      set flavors {SL L}
+    } else {
+      set sink [lsearch -exact -real $arrivals [tcl::mathfunc::min {*}$arrivals]]
+      set flavors {R}
+    }
+    foreach name [dict get $paths $sink] {
+      if {[dict exists $tried $name]} continue
+      if {$side eq "early" && [dict exists $leaf_cells $name]} continue
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|ICG)} $master] || ![regexp {_(L|R|SL)$} $master -> vt]} continue
+      set twin ""
+      if {$side eq "late"} {
+        set twin [vt_twin $inst [dict get {L SL R L SL ""} $vt]]
+      } elseif {$vt eq "L"} {
+        set twin [vt_twin $inst R]
+      }
+      if {$twin eq "" || [llength [dict get $cone $name]] > [llength $clk_sinks] / 4} continue
+      set old [get_lib_cells */$master]
+      swap_to $inst $twin
+      lassign [clk_spread_state] new_late new_early new_excess new_late_list new_early_list
+      if {$new_excess < $excess - 0.01 && $new_late <= $spread_late + 0.01 && $new_early <= $spread_early + 0.01} {
+        puts [format "ECO clock: %s %s to %s (%d sinks), spread %.1f / %.1f ps, excess %.1f ps" $name $master \
+          [get_name $twin] [llength [dict get $cone $name]] $new_late $new_early $new_excess]
+        dict set swaps $name [get_name $twin]
+        lassign [list $new_late $new_early $new_excess $new_late_list $new_early_list] spread_late spread_early excess late early
+        incr clock_swaps
+        set swapped 1
+        # a cell may take one more step (LVT to SLVT after RVT to LVT) later
+        break
+      }
+      swap_to $inst $old
+      dict set tried $name 1
+    }
+  }
+  if {!$swapped} break
+}
+puts [format "ECO clock spread after %d swaps: %.1f ps at SS (late), %.1f ps at FF (early; target %.1f), excess %.1f ps" \
+  $clock_swaps $spread_late $spread_early $eco_spread_target_early $excess]
 
 # Hold
 # On each fast-corner path under the margin, the first data-path cell from

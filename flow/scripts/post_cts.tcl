@@ -143,6 +143,140 @@ if {[mend_leaves_across_macros]} {
   detailed_placement
 }
 
+# Wide leaves
+# The register file's entries are laid out bit by bit across the engine band,
+# so a clock gate's registers spread over some 40 by 50 um, and the tree
+# builder, which stops at 15 sinks a leaf, leaves gated leaves of 13 to 17
+# registers whose sinks span 48 to 85 um (half perimeter). In a trial on run
+# v9's placement with the gates split across macros (x10h) those leaves read
+# 50 to 108 ps of clock slew at TT on global-routing parasitics, against the
+# limit of 60 ps: the leaf buffers' outputs switched in 11 to 12 ps, and the
+# rest was the leaf wire, 24 fF on the worst leaf. The register tree's
+# leaves, clustered by the builder to 50 um, spanned at most 51 um and read
+# at most 26 ps. A leaf whose sinks span more than wide_leaf_limit is halved
+# once, at the median of its longer side: the buffer and its dummy loads move
+# to the centre of the half nearest them, and a twin of the buffer on the same
+# input net, at the centre of the other half, drives that half. The sinks stay
+# at the same depth of the tree; the padding below evens out the leaves that
+# the lighter loads make earlier. Halving down to 36 um instead (trial x11a)
+# added 144 twins, whose inputs loaded the gated nets' first buffers to 120 ps
+# of slew at global routing, and the padding there did not converge.
+set wide_leaf_limit 40
+
+proc span_of {iterms} {
+  set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    set x0 [expr {min($x0, $x)}]; set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]; set y1 [expr {max($y1, $y)}]
+  }
+  return [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]]
+}
+
+proc halve_sinks {iterms} {
+  lassign [span_of $iterms] dx dy
+  set keyed {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend keyed [list [expr {$dx >= $dy ? $x : $y}] [$iterm getId] $iterm]
+  }
+  set sorted [lmap item [lsort -real -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc split_wide_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set limit [expr {$limit_um * $units}]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    }
+  }
+  set split 0
+  set twins 0
+  foreach inst $buffers {
+    lassign [leaf_loads $inst] sinks dummies
+    if {[llength $sinks] < 4} continue
+    if {[llength [lsearch -all -inline -not [lmap iterm $sinks {[[$iterm getInst] getMaster] isBlock}] 0]]} continue
+    lassign [span_of $sinks] dx dy
+    if {$dx + $dy <= $limit} continue
+    set groups [halve_sinks $sinks]
+    set box [$inst getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2}]
+    set own 0
+    set best 1e18
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [centre_of [lindex $groups $i]] x y
+      set d [expr {abs($x - $bx) + abs($y - $by)}]
+      if {$d < $best} {
+        set best $d
+        set own $i
+      }
+    }
+    set net [[lindex $sinks 0] getNet]
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    set placed {}
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      set group [lindex $groups $i]
+      lassign [centre_of $group] x y
+      lappend placed [format "%d at (%.1f, %.1f)" [llength $group] [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      if {$i == $own} {
+        foreach moving [concat [list $inst] $dummies] {
+          $moving setLocation $x $y
+          $moving setPlacementStatus PLACED
+        }
+        continue
+      }
+      set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$i]
+      set twin_net [odb::dbNet_create $block [$net getName]_split$i]
+      $twin_net setSigType CLOCK
+      foreach iterm [$twin getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $input
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $twin_net
+        }
+      }
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+      $twin setLocation $x $y
+      $twin setPlacementStatus PLACED
+      incr twins
+    }
+    incr split
+    puts [format "Wide leaf %s: %d sinks over %.1f by %.1f um split into %s" [$net getName] [llength $sinks] \
+      [expr {double($dx) / $units}] [expr {double($dy) / $units}] [join $placed ", "]]
+  }
+  puts "Wide leaves: $split split, $twins twin buffers added"
+  return $split
+}
+
+if {[split_wide_leaves $wide_leaf_limit]} {
+  detailed_placement
+}
+
 # SRAM clock pins on the register tree
 # Each pin taken off in pre_cts.tcl goes to the nearest leaf of the tree that
 # clocks ungated registers, so that the SRAM is clocked with the registers
@@ -227,153 +361,322 @@ foreach entry $::sram_clock_pins {
     [[$iterm getMTerm] getName] [$net getName] [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [$input getName]]
 }
+
+# Tree nets across macros
+# The mend above leaves one wire into each moved or twin buffer across the
+# macro, and the tree builder's inner nets cross macros too. In run v9 the
+# net from clkbuf_1_0_0_clk, east of working SRAM 1, to the leaves of the
+# register file's clock gates, west of working SRAM 0, was estimated as a
+# straight line through both SRAMs; its global route ran north round them,
+# and its stage read 90.7 ps at global routing, so the leaf padding, which
+# reads the placement estimate, balanced the tree against arrivals some 90 ps
+# too early, and the clk sinks ended 113.9 ps apart at SS. Each load of a
+# clock net that lies across one or more macros from its driver is therefore
+# driven through a repeater placed beside the macros, past their north or
+# south edge (east or west for a vertical crossing), whichever detour is
+# shorter and inside the core. Both wires of the detour then have a clear
+# L-shaped route, so the placement estimate that the padding reads follows
+# the route, and the long wire is cut in two.
+proc crossed_macros {macros x0 y0 x1 y1} {
+  set crossed {}
+  foreach macro $macros {
+    if {[across_macro $macro $x0 $y0 $x1 $y1]} {
+      lappend crossed $macro
+    }
+  }
+  return $crossed
+}
+
+proc mend_nets_across_macros {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set margin [expr {2 * $units}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set default_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  if {$default_master eq "NULL"} {
+    error "no BUFx24_ASAP7_75t_L master for the detour repeaters"
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  set repeaters 0
+  set moved 0
+  set max_move [expr {20 * $units}]
+  foreach net $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set groups [dict create]
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      set crossed [crossed_macros $macros $driver_x $driver_y $x $y]
+      if {![llength $crossed]} continue
+      set x_min [tcl::mathfunc::min {*}[lmap m $crossed {[$m getBBox] xMin}]]
+      set x_max [tcl::mathfunc::max {*}[lmap m $crossed {[$m getBBox] xMax}]]
+      set y_min [tcl::mathfunc::min {*}[lmap m $crossed {[$m getBBox] yMin}]]
+      set y_max [tcl::mathfunc::max {*}[lmap m $crossed {[$m getBBox] yMax}]]
+      set sides {}
+      if {($driver_x < $x_min && $x > $x_max) || ($x < $x_min && $driver_x > $x_max)} {
+        # horizontal crossing: detour north or south
+        if {$y_max + $margin < [$core yMax]} {
+          lappend sides [list [expr {2 * $y_max + 2 * $margin - $driver_y - $y}] north [expr {$y_max + $margin}]]
+        }
+        if {$y_min - $margin > [$core yMin]} {
+          lappend sides [list [expr {$driver_y + $y - 2 * $y_min + 2 * $margin}] south [expr {$y_min - $margin}]]
+        }
+      } else {
+        if {$x_max + $margin < [$core xMax]} {
+          lappend sides [list [expr {2 * $x_max + 2 * $margin - $driver_x - $x}] east [expr {$x_max + $margin}]]
+        }
+        if {$x_min - $margin > [$core xMin]} {
+          lappend sides [list [expr {$driver_x + $x - 2 * $x_min + 2 * $margin}] west [expr {$x_min - $margin}]]
+        }
+      }
+      if {![llength $sides]} {
+        error "no detour inside the core for [$net getName] to [[$iterm getInst] getName]"
+      }
+      lassign [lindex [lsort -real -index 0 $sides] 0] cost side edge
+      if {$side in {north south}} {
+        set span [list [expr {$x_max + $margin}] [expr {$x_min - $margin}]]
+      } else {
+        set span [list [expr {$y_max + $margin}] [expr {$y_min - $margin}]]
+      }
+      dict lappend groups [list $side $edge {*}$span] $iterm
+    }
+    dict for {key group} $groups {
+      lassign $key side edge
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      if {$side in {north south}} {
+        set x [expr {int(($driver_x + $centre_x) / 2)}]
+        set y [expr {int($edge)}]
+      } else {
+        set x [expr {int($edge)}]
+        set y [expr {int(($driver_y + $centre_y) / 2)}]
+      }
+      # A buffer moved to the detour point adds no stage to the tree. The
+      # driver moves there when all its loads take the detour and the wire
+      # into it then crosses no macro; a lone far buffer moves there when
+      # none of its own loads is then across a macro from it. Otherwise a
+      # repeater, a copy of the driver, is added.
+      set driver_inst [$driver getInst]
+      set driver_master [$driver_inst getMaster]
+      set action ""
+      if {[llength $group] == [llength $loads] && [regexp {^BUF} [$driver_master getName]]} {
+        set input_driver ""
+        foreach iterm [$driver_inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            foreach pin [[$iterm getNet] getITerms] {
+              if {[$pin isOutputSignal]} {
+                set input_driver $pin
+              }
+            }
+          }
+        }
+        if {$input_driver ne ""} {
+          lassign [$input_driver getAvgXY] ok input_x input_y
+          if {![llength [crossed_macros $macros $input_x $input_y $x $y]]} {
+            $driver_inst setLocation $x $y
+            $driver_inst setPlacementStatus PLACED
+            set action "driver [$driver_inst getName] moved"
+            incr moved
+          }
+        }
+      }
+      if {$action eq ""} {
+        # on the side of the macros where the far loads are
+        if {$side in {north south}} {
+          set load_x [expr {$centre_x > $driver_x ? [lindex $key 2] : [lindex $key 3]}]
+          set point [list [expr {int($load_x)}] $y]
+        } else {
+          set load_y [expr {$centre_y > $driver_y ? [lindex $key 2] : [lindex $key 3]}]
+          set point [list $x [expr {int($load_y)}]]
+        }
+        # A far buffer moves only a short way, at most max_move: in run v10
+        # this rule moved 7 leaf buffers of clknet_4_2_0_clk_regs some 50 um
+        # from their registers, which then read up to 90.6 ps of clock slew
+        # at TT against the 60 ps limit.
+        set clear 1
+        foreach iterm $group {
+          set load_inst [$iterm getInst]
+          if {![regexp {^BUF} [[$load_inst getMaster] getName]]} {
+            set clear 0
+            break
+          }
+          lassign [$load_inst getLocation] load_x load_y
+          if {abs($load_x - [lindex $point 0]) + abs($load_y - [lindex $point 1]) > $max_move} {
+            set clear 0
+            break
+          }
+          foreach pin [[[$load_inst findITerm Y] getNet] getITerms] {
+            if {![$pin isInputSignal]} continue
+            lassign [$pin getAvgXY] ok pin_x pin_y
+            if {[llength [crossed_macros $macros {*}$point $pin_x $pin_y]]} {
+              set clear 0
+            }
+          }
+        }
+        if {$clear} {
+          lassign $point x y
+          foreach iterm $group {
+            set load_inst [$iterm getInst]
+            $load_inst setLocation $x $y
+            $load_inst setPlacementStatus PLACED
+            incr moved
+          }
+          set action [expr {[llength $group] == 1 ? "load [[[lindex $group 0] getInst] getName] moved" : "[llength $group] load buffers moved"}]
+        }
+      }
+      if {$action eq ""} {
+        set master [expr {[regexp {^BUF} [$driver_master getName]] ? $driver_master : $default_master}]
+        set repeater [odb::dbInst_create $block $master clkbuf_detour_$repeaters]
+        set repeater_net [odb::dbNet_create $block clknet_detour_$repeaters]
+        $repeater_net setSigType CLOCK
+        foreach iterm [$repeater getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect $net
+          } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $repeater_net
+          }
+        }
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $repeater_net
+        }
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        set action "repeater [$repeater getName] added"
+        incr repeaters
+      }
+      puts [format "Tree net %s: %d of %d loads across macros, %s %s of them at (%.1f, %.1f)" \
+        [$net getName] [llength $group] [llength $loads] $action $side \
+        [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    }
+  }
+  puts "Tree nets across macros: $moved buffers moved to a detour point, $repeaters detour repeaters added"
+  return [expr {$moved + $repeaters}]
+}
+
+mend_nets_across_macros
+
 detailed_placement
 
 # Leaf padding to the skew target
 # The tree builder leaves the clk leaves 55 to 70 ps apart, mostly through
 # the long wires of its last level and the coarse delay buffers between gated
-# and free branches. Every leaf whose sinks arrive more than the target ahead of
-# the latest clk sink, at SS or at FF, gets a BUFx4 in front of it, in up to
-# six rounds. Only early leaves are padded, so the latest arrival and with it
-# the insertion delay stay where the tree builder put them.
+# and free branches. flow/scripts/clock_padding.tcl pads the early leaves on
+# the placement estimate here, and again on global-routing parasitics after
+# global routing, where the wires' real course is known.
 # The placement estimate that the padding reads put run v8's clk sinks 47.8 ps
 # apart at SS; extracted, they were 54.9 ps apart, the earliest 21 ps and the
 # latest 14 ps earlier than estimated. The padding therefore aims 8 ps inside
 # the target.
+source [file join [file dirname [info script]] clock_padding.tcl]
 set skew_target 50
 set extraction_allowance 8
 set pad_target [expr {$skew_target - $extraction_allowance}]
-set pad_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
-if {$pad_cell eq ""} {
-  error "no BUFx4_ASAP7_75t_L in the loaded libraries"
-}
+set pad_room 25
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
+clock_padding_sram_pins
 
-# With both corners loaded, a pin's late arrival is the SS one and its early
-# arrival the FF one. The check reads FF late arrivals, which the derates
-# alone put at 1.05 / 0.95 of the early ones, so the FF target is scaled by
-# the inverse. The larger late slews add a few percent that this leaves out.
-set early_target [expr {$pad_target * 0.95 / 1.05}]
-
-# A pad adds about 20 ps at SS. A leaf within that of the latest sink is left
-# alone, or its pad would move the latest arrival.
-set pad_room 25
-
-proc clk_leaf_arrivals {} {
-  set leaves [dict create]
-  set sinks [dict create]
-  set latest {-1e9 -1e9}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set arrivals [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
-    foreach arrival $arrivals {
-      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-        error "no clock arrival at [get_full_name $pin]"
-      }
-    }
-    lassign $arrivals late early
-    set latest [list [expr {max([lindex $latest 0], $late)}] [expr {max([lindex $latest 1], $early)}]]
+# Delay buffers above the latest sink
+# The tree builder puts delay buffers (delaybuf_*) on branches that it finds
+# early, on its own estimate. The mend of tree nets across macros lengthens
+# the estimated wires of some branches, and in a trial on run v9's placement
+# the latest clk sinks then lay below two delay buffers ahead of the register
+# file's clock gates, some 35 ps after the rest of the tree. While the latest
+# sink lies below a delay buffer, the one nearest the sink is removed, so that
+# the branch comes earlier and fewer early leaves need padding.
+proc clock_path_instances {pin} {
+  set path {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
     set driver ""
-    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq ""} {
-      error "[get_full_name $pin] has an undriven clock"
+    if {$driver eq ""} break
+    lappend path $driver
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set next [$iterm getNet]
+      }
     }
-    if {[dict exists $leaves $driver]} {
-      lassign [dict get $leaves $driver] first_late first_early last_late
-      dict set leaves $driver [list [expr {min($first_late, $late)}] [expr {min($first_early, $early)}] [expr {max($last_late, $late)}]]
-    } else {
-      dict set leaves $driver [list $late $early $late]
-    }
-    dict lappend sinks $driver [list $pin $late $early]
+    set net $next
   }
-  return [list $latest $leaves $sinks]
+  return $path
 }
 
-# A driver that also feeds clock buffers or gates is no leaf, and padding it
-# would delay the branch below it too. The tree builder can hang a register
-# on such a net: run v9's tree did so with one register of the downconverter,
-# which then arrived 79 ps ahead of the latest. Such registers are padded on
-# their own, all the early ones of a net behind one buffer.
-proc drives_tree {inst} {
-  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [$iterm getInst]
-    set master [$load getMaster]
-    if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} continue
-    # the tree builder's dummy loads drive nothing
-    foreach pin [$load getITerms] {
-      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [llength [[$pin getNet] getITerms]] > 1} {
-        return 1
-      }
+set delay_buffers_removed 0
+for {set step 0} {$step < 20} {incr step} {
+  set latest_pin ""
+  set latest_arrival -1e9
+  foreach pin [concat [all_registers -clock clk -clock_pins] $::sram_sta_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > $latest_arrival} {
+      set latest_arrival $arrival
+      set latest_pin $pin
     }
   }
-  return 0
-}
-
-set units [[ord::get_db_block] getDbUnitsPerMicron]
-set padded 0
-for {set round 1} {$round <= 6} {incr round} {
-  lassign [clk_leaf_arrivals] latest leaves sinks
-  lassign $latest latest_late latest_early
-  set early {}
-  set inner {}
-  set crowded 0
-  dict for {leaf arrivals} $leaves {
-    lassign $arrivals first_late first_early last_late
-    if {$first_late >= $latest_late - $pad_target && $first_early >= $latest_early - $early_target} continue
-    if {[drives_tree $leaf]} {
-      set pins {}
-      foreach sink [dict get $sinks $leaf] {
-        lassign $sink pin late early_arrival
-        if {$late < $latest_late - $pad_target || $early_arrival < $latest_early - $early_target} {
-          if {$late <= $latest_late - $pad_room} {
-            lappend pins $pin
-          }
-        }
-      }
-      if {[llength $pins]} {
-        lappend inner $pins
-      }
-    } elseif {$last_late > $latest_late - $pad_room} {
-      incr crowded
-    } else {
-      lappend early $leaf
+  if {$latest_pin eq ""} {
+    error "no clk sink arrivals for the delay buffer removal"
+  }
+  set delay_buffer ""
+  foreach inst [clock_path_instances $latest_pin] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      set delay_buffer $inst
+      break
     }
   }
-  puts [format "Leaf padding round %d: latest clk sink %.1f ps late, %.1f ps early, %d leaves to pad, %d drivers that feed more of the tree with early registers to pad and %d leaves too near the latest left alone" \
-    $round $latest_late $latest_early [llength $early] [llength $inner] $crowded]
-  if {![llength $early] && ![llength $inner]} break
-  foreach pins $inner {
-    lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] x y
-    insert_buffer -buffer_cell $pad_cell -load_pins $pins \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name clkpad_$padded -net_name clkpad_$padded
-    incr padded
+  if {$delay_buffer eq ""} break
+  set input [[$delay_buffer findITerm A] getNet]
+  set output [[$delay_buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
   }
-  foreach leaf $early {
-    set input [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]
-    lassign [$leaf getLocation] x y
-    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins "[$leaf getName]/$input"] \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name clkpad_$padded -net_name clkpad_$padded
-    incr padded
-  }
+  puts [format "Delay buffer %s removed above the latest clk sink %s (%.1f ps late)" \
+    [$delay_buffer getName] [get_full_name $latest_pin] $latest_arrival]
+  odb::dbInst_destroy $delay_buffer
+  odb::dbNet_destroy $output
+  incr delay_buffers_removed
   estimate_parasitics -placement
 }
+puts "Delay buffers removed above the latest clk sink: $delay_buffers_removed"
 
-lassign [clk_leaf_arrivals] latest leaves sinks
-set first_late [tcl::mathfunc::min {*}[lmap arrivals [dict values $leaves] {lindex $arrivals 0}]]
-set first_early [tcl::mathfunc::min {*}[lmap arrivals [dict values $leaves] {lindex $arrivals 1}]]
-puts [format "Leaf padding: %d buffers, clk sinks %.1f to %.1f ps late (%.1f apart), %.1f to %.1f ps early (%.1f apart)" \
-  $padded $first_late [lindex $latest 0] [expr {[lindex $latest 0] - $first_late}] \
-  $first_early [lindex $latest 1] [expr {[lindex $latest 1] - $first_early}]]
+pad_clock_leaves $pad_target $pad_room clkpad_ -placement 0
 
 # Scan chains by clock-tree leaf
 source [file dirname [info script]]/scan_reorder.tcl

@@ -18,6 +18,12 @@ set_global_routing_layer_adjustment M5-M7 0.15
 # Slew repair
 # repair_design passes over the register file's write selects, which the
 # timer holds constant, so their own repair runs here before routing.
+# Clock wires are estimated with M5's resistance, as the tree was sized and
+# as it is routed (M4 to M7): at the platform's clock estimate, two and a half
+# times M5's resistance, a trial on run v9's placement (x10d) read 336 ps at
+# the inputs of the leaf buffers of one tree net in the north-east corner,
+# over the 320 ps limit, and the check stopped the flow before global routing.
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 source [file join [file dirname [info script]] repair_slew.tcl]
 detailed_placement
