@@ -143,12 +143,19 @@ set swaps {}
 # does not rise. A swap is kept only if it lowers the sinks' total excess
 # over the window above the earliest sink and short of the window below the
 # latest, and widens neither corner's spread; the hold and setup swaps below then see the new arrivals.
-# The spread is read as the clock-tree check reads it, late arrivals at SS;
-# FF's late arrivals are the early ones scaled by the derates (1.05 / 0.95),
-# so FF's early spread is held to the target scaled by the inverse.
+# The spread is read as the clock-tree check reads it, on late arrivals at
+# SS and at FF. With both corners loaded, a pin's late arrival is the SS one
+# and its early arrival the FF one; for this section the early derates are
+# therefore set to the late ones (1.05), so that the early arrivals are FF's
+# late arrivals up to the slews, and set back before the hold swaps. On run
+# v10's routed database, balancing FF's early arrivals scaled by the derates'
+# ratio instead left FF's late spread at 48.8 ps where the early one read
+# 38.5 ps (target 41.6).
 source [file join [file dirname [info script]] clock_padding.tcl]
 set eco_spread_target 46
-set eco_spread_target_early [expr {$eco_spread_target * 0.95 / 1.05}]
+set eco_spread_target_early $eco_spread_target
+set_timing_derate -early 1.05 -cell_delay
+set_timing_derate -early 1.05 -net_delay
 clock_padding_sram_pins
 set clk_sinks [concat [all_registers -clock clk -clock_pins] $::sram_sta_pins]
 
@@ -221,7 +228,7 @@ proc clk_spread_state {} {
 set clock_swaps 0
 set tried [dict create]
 lassign [clk_spread_state] spread_late spread_early excess late early
-puts [format "ECO clock spread before: %.1f ps at SS (late), %.1f ps at FF (early), excess %.1f ps" $spread_late $spread_early $excess]
+puts [format "ECO clock spread before: %.1f ps at SS, %.1f ps at FF, excess %.1f ps" $spread_late $spread_early $excess]
 for {set step_count 0} {$step_count < 400} {incr step_count} {
   if {$spread_late <= $eco_spread_target && $spread_early <= $eco_spread_target_early} break
   # the side with the larger share of its corner's excess goes first
@@ -268,8 +275,10 @@ for {set step_count 0} {$step_count < 400} {incr step_count} {
   }
   if {!$swapped} break
 }
-puts [format "ECO clock spread after %d swaps: %.1f ps at SS (late), %.1f ps at FF (early; target %.1f), excess %.1f ps" \
-  $clock_swaps $spread_late $spread_early $eco_spread_target_early $excess]
+puts [format "ECO clock spread after %d swaps: %.1f ps at SS, %.1f ps at FF, excess %.1f ps" \
+  $clock_swaps $spread_late $spread_early $excess]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
 
 # Hold
 # On each fast-corner path under the margin, the first data-path cell from
