@@ -17,6 +17,28 @@
 # The SRAM clock pins are no register clock pins to all_registers, and are
 # padded with the registers: in a trial on run v9's placement (x10b) they
 # arrived up to 14 ps ahead of the earliest register.
+
+# Incremental global route that falls back to a full one
+# The incremental router reroutes only the nets that changed and gives up
+# with GRT-0116 on any overflow left. In run v11 the route after the padding
+# and its setup and hold repair ended with 3 gcells over by one horizontal
+# track each, in the register file at (119 to 121, 129) um, among pads, hold
+# buffers and the entries' gated nets, while the stage's first, full route
+# had removed its overflow in 3 extra iterations. So an incremental route
+# that ends congested is followed by a full global route with the stage's
+# own arguments; if that too ends congested, the stage fails as before.
+proc end_incremental_route {report} {
+  if {![catch {global_route -end_incremental -congestion_report_file $report} message]} {
+    return
+  }
+  if {![string match *GRT-0116* $message]} {
+    error $message
+  }
+  puts "Incremental global route ended congested ($message); routing every net again"
+  global_route -congestion_report_file $report {*}$::env(GLOBAL_ROUTE_ARGS)
+  puts "Full global route after the incremental one: no overflow"
+}
+
 proc clock_padding_sram_pins {} {
   set ::sram_sta_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -158,7 +180,7 @@ proc pad_clock_leaves {pad_target pad_room prefix estimate incremental} {
     }
     if {$incremental} {
       detailed_placement
-      global_route -end_incremental
+      end_incremental_route $::env(REPORTS_DIR)/congestion_clock_padding_$round.rpt
     }
     estimate_parasitics $estimate
   }

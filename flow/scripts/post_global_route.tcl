@@ -36,7 +36,7 @@ if {$grt_pads} {
   set_dont_use $hold_buffers
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_padding.rpt
+  end_incremental_route $::env(REPORTS_DIR)/congestion_post_clock_padding.rpt
 }
 
 estimate_parasitics -global_routing
@@ -46,7 +46,7 @@ if {[catch {source [file join [file dirname [info script]] repair_slew.tcl]} mes
 }
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew.rpt
+end_incremental_route $::env(REPORTS_DIR)/congestion_post_repair_slew.rpt
 estimate_parasitics -global_routing
 foreach scene {slow fast} {
   report_check_types -max_slew -max_capacitance -violators -scenes $scene
