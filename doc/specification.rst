@@ -144,8 +144,22 @@ and padded the early leaves again on global-routing parasitics. Its final
 database read a spread of 55.7 ps at SS and 55.2 ps at FF, but sign-off
 failed its clock-pin slew (90.6 ps at TT on 139 pins), since the mend moved
 seven leaf buffers some 50 um from their registers, and the split gates' leaves
-spread wider than before. The flow is run v9's again, and run v10's changes
-wait for a fix of both (Run v10 and the trials before it, in runs/).
+spread wider than before (Run v10 and the trials before it, in runs/).
+
+Run v11's flow adds two changes to run v10's. After the tree, a leaf whose
+sinks span more than 40 um (half perimeter) is halved once, at the median
+of its longer side, by a twin of its buffer on the same input net; the split
+gates' leaves spanned up to 85 um. And the timing ECO on the routed
+database, before its hold and setup swaps, swaps clock-tree cells for twins
+of another threshold voltage on extracted parasitics at both corners, a
+faster twin above the latest sinks and a slower one above the earliest, to
+bring the spread to 46 ps, since global routing reads the register file's
+gated sinks some 13 ps later against the rest of the tree than extraction
+does. Run v11 stopped in global routing; the same stage with a fallback to
+a full route after a congested incremental one read every register clock
+pin under 60 ps at TT and the spread at 57.8 ps at SS and 41.0 ps at FF on
+global-routing parasitics. Detailed routing, the ECO and sign-off have not
+run on this flow (Run v11 and the trials before it, in runs/).
 
 Timing targets
 --------------

@@ -203,6 +203,23 @@ until a stage reports them. Area is the standard-cell area after the stage
      - `Run v10 <v10.rst>`_, `Clock tree spread (trials before run v10)
        <clock_tree_v10.rst>`_
 
+   * - v11
+     - 36373df (flow of 30013dd: run v10's with the far-buffer limit, wide
+       leaves halved after the tree, clock-tree swaps in the ECO)
+     - global routing, stopped by GRT-0116 (3 gcells over by one track
+       after the padding's repairs); the same stage with the fallback of
+       commit f0c31eb (trial v11b) ended without overflow; not routed in
+       detail
+     - -22.7 after global routing, on a clock gate's ``scan_en`` input,
+       which sign-off holds
+     - -25.9 (endpoint TNS of the repair)
+     - 1,692 hold buffers at the tree and 460 at global routing
+     - 0 after the fallback's full route (trial v11b)
+     -
+     -
+     - `Run v11 <v11.rst>`_, `Clock tree spread after run v10 (trials before
+       run v11) <clock_tree_v11.rst>`_
+
 Function runs (bench, coverage, mutants) are recorded in
 `First sign-off runs of the testbench, coverage and mutants
 <first_function_runs.rst>`_.
@@ -215,7 +232,9 @@ minutes at commit cbc9ec8 while run v9's routing ran beside it, in 12
 minutes at commit 9933262 and in 11 minutes at commit 554b59e, the
 documents of release 1.1 in place, in 12 minutes at commit 9b79086 (run
 v10's flow) and in 13 minutes at commit e53db44, the flow of release 1.1
-again with run v10's records: the
+again with run v10's records, and in 29 minutes at commit 30013dd on the
+new machine of run v11, while that run's synthesis and placement ran
+beside it: the
 model's checks, the cases unchanged, the documents, the reset check, lock,
 design, bench, coverage and mutants, the flow through global placement with
 its checks, the early sign-off run and the floorplan and scan check.

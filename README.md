@@ -14,7 +14,11 @@ Release 1.0 (run v8, `runs/release_1_0.rst`) failed sign-off on the clock-pin sl
 
 ## Run v10, after release 1.1 (not released)
 
-Run v10 (`make signoff` on a clean checkout of commit 9b79086, `runs/v10.rst`) took the `clk` spread from 113.9 to 55.7 ps at SS and from 90.6 to 55.2 ps at FF, by splitting the register file's clock gates across working SRAM 0, mending every tree net that crosses a macro and padding the early leaves again on global-routing parasitics (`runs/clock_tree_v10.rst`). Its ECO needed 12 swaps (v9: 68), sign-off read setup +12.2 ps at SS and hold +5.2 ps at FF, and `make check-views` passed, with each output port's buffer at its pin. Its sign-off run **fails** `clocks`: the clock-pin slew at TT reads 90.6 ps against 60 ps on 139 of 7,379 register clock pins, because the new mend moved 7 leaf buffers of one tree net some 50 um from their registers, and the split gates' leaves spread wider than before. Global routing already showed it (129 pins over), but the trials before the run did not read the clock-pin slew there. A follow-up that limits the mend's moves (commit c70a89b, trial x10h) still read 41 pins over at global routing, on the split gates' leaves. Run v10 is therefore not released; release 1.1 and its views stay, and the flow on main is release 1.1's again (commit d21bf43), so that `make signoff` on main runs release 1.1's flow (not rerun since). Run v10's changes wait in commits 9b79086 and c70a89b.
+Run v10 (`make signoff` on a clean checkout of commit 9b79086, `runs/v10.rst`) took the `clk` spread from 113.9 to 55.7 ps at SS and from 90.6 to 55.2 ps at FF, by splitting the register file's clock gates across working SRAM 0, mending every tree net that crosses a macro and padding the early leaves again on global-routing parasitics (`runs/clock_tree_v10.rst`). Its ECO needed 12 swaps (v9: 68), sign-off read setup +12.2 ps at SS and hold +5.2 ps at FF, and `make check-views` passed, with each output port's buffer at its pin. Its sign-off run **fails** `clocks`: the clock-pin slew at TT reads 90.6 ps against 60 ps on 139 of 7,379 register clock pins, because the new mend moved 7 leaf buffers of one tree net some 50 um from their registers, and the split gates' leaves spread wider than before. Global routing already showed it (129 pins over), but the trials before the run did not read the clock-pin slew there. A follow-up that limits the mend's moves (commit c70a89b, trial x10h) still read 41 pins over at global routing, on the split gates' leaves. Run v10 is therefore not released; release 1.1 and its views stay, and the flow on main went back to release 1.1's in commit d21bf43 until run v11.
+
+## Run v11, after release 1.1 (stopped at global routing)
+
+Run v11 (`make signoff` on a clean checkout of commit 30013dd, `runs/v11.rst`) ran run v10's flow with the far-buffer limit of commit c70a89b, with each leaf whose sinks span more than 40 um halved after the tree (the cause of run v10's clock-pin slew failure), and with a clock section in the timing ECO that swaps clock-tree cells for faster or slower twins on the extracted tree, since global routing misreads the register file's gated sinks against the rest by some 13 ps (`runs/clock_tree_v11.rst`). It **stopped in global routing**: after the leaf padding (977 pads) and its repairs, the incremental route left 3 gcells over by one track in the register file and gave up (GRT-0116). Commit f0c31eb follows such a route with a full one; that stage, rerun on run v11's tree (trial v11b), ended without overflow and with 0 pins over Liberty's slew and capacitance limits, and a scratch reading of its database put every register clock pin under 60 ps at TT (worst 38.6 ps; trial x10h of run v10's flow: 41 pins over, 108.4 ps), but the `clk` spread at 57.8 ps at SS and 41.0 ps at FF on global-routing parasitics, which is what the ECO's clock section would have to close. Detailed routing, the ECO and sign-off have not run on this flow. **The flow on main is run v11's with that fallback (commit f0c31eb), run to the end of global routing only**; `make signoff` on main runs it. Release 1.1's flow is that of commit 4aff5dd, and release 1.1 and its views stay the block's release.
 
 Figures name the run that made them (`runs/runs.rst`). "v9 release" is that release run (its figures equal those of the sign-off run inside `make signoff`), "v9" the flow's own reports of the run, and "own checks" the project's scripts on its final database, all in `runs/v9.rst`.
 
@@ -55,13 +59,15 @@ The register file does not give every bit six write sources and six 32-way read 
 
 ## Open items and known weaknesses
 
-- The `clk` spread misses the specification's 50 ps target: 113.9 ps at SS and 90.6 ps at FF in run v9, the release (`make own-checks` fails on it), and 55.7 ps at SS and 55.2 ps at FF in run v10, which is not released. Three attempts have not closed it: run v8's padding to the target (54.9 ps), run v9's mend of leaves across macros (113.9 ps, an inner net of the tree then ran across both working SRAMs) and run v10's split clock gates, mended tree nets and padding on global-routing parasitics (55.7 ps). In run v10 the 15 latest of the tree's 498 leaves are all gated leaves of the register file (411 to 421 ps at SS against 365 to 410 ps for the rest), each behind an `ICGx1` clock gate, and extraction put the spread 16 to 19 ps above the global-routing figure that the padding aimed at (it allowed 12). Not yet tried: a fix of the split gates' wide leaves (the cause of run v10's clock-pin slew failure), a stronger clock gate on the register file's entries, and a larger allowance in the padding after global routing. Sign-off's setup, hold and port-skew checks pass on run v9's and run v10's arrivals.
+- The `clk` spread misses the specification's 50 ps target: 113.9 ps at SS and 90.6 ps at FF in run v9, the release (`make own-checks` fails on it), and 55.7 ps at SS and 55.2 ps at FF in run v10, which is not released. Three attempts have not closed it: run v8's padding to the target (54.9 ps), run v9's mend of leaves across macros (113.9 ps, an inner net of the tree then ran across both working SRAMs) and run v10's split clock gates, mended tree nets and padding on global-routing parasitics (55.7 ps). In run v10 the 15 latest of the tree's 498 leaves are all gated leaves of the register file (411 to 421 ps at SS against 365 to 410 ps for the rest), each behind an `ICGx1` clock gate, and extraction put the spread 16 to 19 ps above the global-routing figure that the padding aimed at (it allowed 12). A fourth attempt, run v11's flow (wide leaves halved, clock-tree swaps in the ECO on the extracted tree), has run only to global routing (`runs/v11.rst`): there its registers read 57.8 ps apart at SS and 41.0 ps at FF, and whether the ECO's swaps close the rest is open. On copies of run v10's routed database the swaps took 55.7 to 42.2 ps at SS and 48.5 to 42.5 ps at FF with 3 swaps (the ECO's own lines, `runs/clock_tree_v11.rst`). Not yet tried: a stronger clock gate on the register file's entries. Sign-off's setup, hold and port-skew checks pass on run v9's and run v10's arrivals.
 - Hold at FF has +2.4 ps at sign-off in release 1.1 (run v8: +5.0 ps; run v10: +5.2 ps), on working SRAM 0's write data, and run v9's ECO report read -0.43 ps on the scan-in hop `scan_in[1]` to `u_ddc/long_word[23]/SI`, where sign-off, which takes the port budget from a reference register of its own, reads +3.2 ps. Flat timing at the SoC may read a block's internal hold a few ps worse than the block alone.
 - Detailed routing takes long: 1 hour 50 minutes in run v9, its last five passes on one spot west of working SRAM 0, and 2 hours 28 minutes in run v10, whose second and third passes took 27 and 25 minutes each; where run v10's violations lay was not read.
 - Hold repair after the tree adds many buffers: 1,696 in run v9 and 1,778 in run v10 (v8: 1,281; v6: 195). On run v10's tree (trial x10e), of the 1,158 whose chain first reaches a logic gate, a sample of one in four ends two times in three at an SRAM input, mostly write data, whose view asks 50 ps of hold at every pin; the third that ends at a flop's `D` was not traced (`runs/clock_tree_v10.rst`).
 - `make check-views` fails on release 1.1's views (run v9): both timing models give the scan outputs' clock-to-output 2.1 to 7.7 ps early (1.6 to 8.5 ps in run v8), because the wire from each chain's last buffer, 22 to 148 um from its south pin, has a resistance that a Liberty table indexed by the SoC's load cannot hold. Every other arc agrees with the database within 1 ps or 0.5% (`doc/integration.rst`, section Timing models). Run v10's flow moved each output port's buffer to its pin, and `make check-views` passed on its database and views (scan outputs within 0.60 ps); that change waits with run v10's others, and those views are not released.
 - The `rtl` check proves 24,117 of 24,119 compare points; `u_scheduler.blocks_dropped[1]` and `[2]` rest on its random runs (64 of 20,000 cycles), which show no difference. Why the proof leaves those two bits undecided was not traced.
 - The flow leaves `scan_en` free so that its tree and the shift paths' hold are built, and treats its paths into the `hclk` chain as false, since their input delay already counts the mean `clk` arrival. Sign-off holds `scan_en` in both modes and never sees that exception.
+- In run v11 the flow's setup repair ended at -18.8 ps after the tree and -22.7 ps after global routing on `u_engine/u_datapath_gate/u_icg/SE`, a clock gate's test enable on `scan_en` (run v10: +0.026 ps after global routing). Sign-off holds `scan_en`, so it does not time that path; why it got worse in run v11 (the later insertion delay, 484 ps at global routing against run v10's 446, is a likely cause) was not traced.
+- The fallback after a congested incremental route (commit f0c31eb) routes every net again after the leaf padding, so the route that detailed routing follows is not the one that the padding balanced; in trial v11b a scratch reading put the spread at 57.8 ps at SS where the padding's last line read 38.0 ps (`runs/v11.rst`).
 - The power and IR checks take the typical corner, which is sign-off's default. `make leakage` gives the slow corner's leakage as an estimate (2.57 mW at SS against 1.29 mW at TT, v9), since the SRAMs' Liberty is typical only.
 - Two mutants survive (28 of 30 caught), both shown by reasoning to change no port behaviour: `waiting_maximum` cleared on accept, and the reset term of a working SRAM's read enable (`runs/first_function_runs.rst`).
 - The transform passes and the spectrum multiply can never overflow 16 bits, so their saturation logic never acts and the saturation case exercises only the output conversion and the downconverter.
