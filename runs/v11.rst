@@ -129,7 +129,28 @@ last line read 38.0 ps at SS on the route before the fallback; the full
 route that followed it moved the tree's wires again, and the scratch
 session, on a route of its own, reads 57.8 ps at SS (the latest sink, 483.5
 ps, agrees with the padding's 484.0 ps, the earliest does not) and 41.0 ps
-at FF. Which sinks are the earliest there was not read. The ECO's clock
+at FF. A second reading at SS in the same way (8 threads) sorted the
+7,156 register clock pins::
+
+    EARLY 425.7 u_engine/u_regfile/g_entry[18].value[28]$_DFF_P_/CLK clknet_1_0__leaf_u_engine/u_regfile/g_entry[18].gated_clk_split0
+    EARLY 426.1 u_engine/u_regfile/g_entry[25].value[30]$_DFF_P_/CLK clknet_1_0__leaf_u_engine/u_regfile/g_entry[25].gated_clk
+    ...
+    LATE 483.5 u_output/g_fifo_entry[2].stored_beat[50]$_DFF_P_/CLK clknet_3_4__leaf_u_output/g_fifo_entry[2].entry_clk
+    BIN 420 32
+    BIN 430 215
+    BIN 440 966
+    BIN 450 1079
+    BIN 460 3480
+    BIN 470 1259
+    BIN 480 125
+
+The 30 earliest (425.7 to 429.6 ps) are all register-file registers of
+entries 1, 15, 18 and 25, most on halved gated leaves (``..._split0``), and
+the ten latest (482.9 to 483.5 ps) are registers of the output store's
+FIFO entry 2, behind its own clock gate. On run v10 extraction put the
+register file's gated sinks some 13 ps later against the rest of the tree
+than global routing did; if run v11's tree behaves alike, its earliest
+sinks move toward the rest once extracted, but that was not measured. The ECO's clock
 section, which works on the extracted tree, would have to take the spread
 from there to 46 ps; on run v10's database it took 13.5 ps off at SS with
 three swaps. A first reading of this scratch script, which took the routes
