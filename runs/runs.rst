@@ -234,7 +234,8 @@ documents of release 1.1 in place, in 12 minutes at commit 9b79086 (run
 v10's flow) and in 13 minutes at commit e53db44, the flow of release 1.1
 again with run v10's records, and in 29 minutes at commit 30013dd on the
 new machine of run v11, while that run's synthesis and placement ran
-beside it: the
+beside it, and in 25 minutes at commit 4e10a3f with nothing beside it,
+run v11's records in place: the
 model's checks, the cases unchanged, the documents, the reset check, lock,
 design, bench, coverage and mutants, the flow through global placement with
 its checks, the early sign-off run and the floorplan and scan check.
