@@ -256,7 +256,7 @@ for {set step_count 0} {$step_count < 400} {incr step_count} {
         set twin [vt_twin $inst R]
       }
       if {$twin eq "" || [llength [dict get $cone $name]] > [llength $clk_sinks] / 4} continue
-      set old [get_lib_cells */$master]
+      set old [lindex [get_lib_cells */$master] 0]
       swap_to $inst $twin
       lassign [clk_spread_state] new_late new_early new_excess new_late_list new_early_list
       if {$new_excess < $excess - 0.01 && $new_late <= $spread_late + 0.01 && $new_early <= $spread_early + 0.01} {
