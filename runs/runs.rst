@@ -220,6 +220,22 @@ until a stage reports them. Area is the standard-cell area after the stage
      - `Run v11 <v11.rst>`_, `Clock tree spread after run v10 (trials before
        run v11) <clock_tree_v11.rst>`_
 
+   * - v12
+     - 36373df (flow of d3f7220, run v11's with the global-route fallback;
+       ECO of 8b535ce)
+     - final database and GDS; full sign-off run (``make signoff`` on a
+       clean checkout, started again from the ECO after its fix)
+     - -22.7 after global routing on a clock gate's ``scan_en`` input;
+       sign-off: +15.0 at SS
+     - 0 at sign-off
+     - 1,692 hold buffers at the tree and 460 at global routing; the ECO
+       swapped 25 cells to RVT for hold; sign-off: -5.84 ps at FF on one
+       scan hop, 2 endpoints
+     - 0 after the fallback's full route
+     - 0 router violations after 9 passes
+     - 10,639 (sign-off)
+     - `Run v12 <v12.rst>`_
+
 Function runs (bench, coverage, mutants) are recorded in
 `First sign-off runs of the testbench, coverage and mutants
 <first_function_runs.rst>`_.
@@ -235,7 +251,9 @@ v10's flow) and in 13 minutes at commit e53db44, the flow of release 1.1
 again with run v10's records, and in 29 minutes at commit 30013dd on the
 new machine of run v11, while that run's synthesis and placement ran
 beside it, and in 25 minutes at commit 4e10a3f with nothing beside it,
-run v11's records in place: the
+run v11's records in place, and in 11 minutes (666 s) at commit d3f7220 on
+the machine of run v12, while that run's clock tree and global routing ran
+beside it: the
 model's checks, the cases unchanged, the documents, the reset check, lock,
 design, bench, coverage and mutants, the flow through global placement with
 its checks, the early sign-off run and the floorplan and scan check.

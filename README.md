@@ -18,7 +18,11 @@ Run v10 (`make signoff` on a clean checkout of commit 9b79086, `runs/v10.rst`) t
 
 ## Run v11, after release 1.1 (stopped at global routing)
 
-Run v11 (`make signoff` on a clean checkout of commit 30013dd, `runs/v11.rst`) ran run v10's flow with the far-buffer limit of commit c70a89b, with each leaf whose sinks span more than 40 um halved after the tree (the cause of run v10's clock-pin slew failure), and with a clock section in the timing ECO that swaps clock-tree cells for faster or slower twins on the extracted tree, since global routing misreads the register file's gated sinks against the rest by some 13 ps (`runs/clock_tree_v11.rst`). It **stopped in global routing**: after the leaf padding (977 pads) and its repairs, the incremental route left 3 gcells over by one track in the register file and gave up (GRT-0116). Commit f0c31eb follows such a route with a full one; that stage, rerun on run v11's tree (trial v11b), ended without overflow and with 0 pins over Liberty's slew and capacitance limits, and a scratch reading of its database put every register clock pin under 60 ps at TT (worst 38.6 ps; trial x10h of run v10's flow: 41 pins over, 108.4 ps), but the `clk` spread at 57.8 ps at SS and 41.0 ps at FF on global-routing parasitics, which is what the ECO's clock section would have to close. Detailed routing, the ECO and sign-off have not run on this flow. **The flow on main is run v11's with that fallback (commit f0c31eb), run to the end of global routing only**; `make signoff` on main runs it. Release 1.1's flow is that of commit 4aff5dd, and release 1.1 and its views stay the block's release.
+Run v11 (`make signoff` on a clean checkout of commit 30013dd, `runs/v11.rst`) ran run v10's flow with the far-buffer limit of commit c70a89b, with each leaf whose sinks span more than 40 um halved after the tree (the cause of run v10's clock-pin slew failure), and with a clock section in the timing ECO that swaps clock-tree cells for faster or slower twins on the extracted tree, since global routing misreads the register file's gated sinks against the rest by some 13 ps (`runs/clock_tree_v11.rst`). It **stopped in global routing**: after the leaf padding (977 pads) and its repairs, the incremental route left 3 gcells over by one track in the register file and gave up (GRT-0116). Commit f0c31eb follows such a route with a full one; that stage, rerun on run v11's tree (trial v11b), ended without overflow and with 0 pins over Liberty's slew and capacitance limits, and a scratch reading of its database put every register clock pin under 60 ps at TT (worst 38.6 ps; trial x10h of run v10's flow: 41 pins over, 108.4 ps), but the `clk` spread at 57.8 ps at SS and 41.0 ps at FF on global-routing parasitics, which is what the ECO's clock section would have to close. Run v12 took that flow through detailed routing, the ECO and sign-off.
+
+## Run v12, after release 1.1 (not released)
+
+Run v12 (`make signoff` on a clean checkout of commit d3f7220, run v11's flow with the fallback, `runs/v12.rst`) stopped in the ECO on a bug of its clock section (a rejected swap taken back with two library cells, STA-0116); commit 8b535ce fixed it and `make signoff` in the same clone reran the ECO and everything after it on the routed database. The ECO's eight clock swaps took the extracted `clk` spread from 61.2 to 45.7 ps at SS, and **the project's clock-tree check passes for the first time: 45.7 ps at SS and 36.8 ps at FF against the 50 ps target**. Every own check passes (utilization 55.0%, SLVT 25.6%, the one-cycle register-file read, the nine-cycle loop, the scan shift through all eight chains), and sign-off passes 26 checks, among them `clocks` (clock-pin slew 55.9 ps at TT, 0 of 7,379 pins over 60), setup (+15.0 ps at SS), `electrical`, `ir` (VDD 2.23%, VSS 1.64%) and `rtl`. It **fails** `slack` on hold at FF by 5.84 ps on one scan hop, `u_engine/slot_data_6[63]` to `u_scheduler/long_lp_q[3]/SI` (and a second endpoint by 0.04 ps), which the ECO, swapping only threshold voltages, could not mend, its launch flop already RVT; and `rebuilt`, since the committed views are release 1.1's. Run v12 is therefore not released. Detailed routing took 4 hours 16 minutes, its last four passes on a crowded spot of leaf pads in the register file. **The flow on main is run v12's (commit 8b535ce).** Release 1.1's flow is that of commit 4aff5dd, and release 1.1 and its views stay the block's release.
 
 Figures name the run that made them (`runs/runs.rst`). "v9 release" is that release run (its figures equal those of the sign-off run inside `make signoff`), "v9" the flow's own reports of the run, and "own checks" the project's scripts on its final database, all in `runs/v9.rst`.
 
@@ -31,7 +35,7 @@ Figures name the run that made them (`runs/runs.rst`). "v9 release" is that rele
 | Beamformer input 450 ps, output stream 650 ps, AHB 1.25 ns | in the SDC against the mean clock arrival; met, and every port register lies within 25.3 ps of the mean arrival (50 ps allowed) | v9 release (`slack`, `clocks`) | met |
 | Full scan, eight chains, scan shift at 200 MHz | seven `clk` chains of 1,022 to 1,023 flops, one `hclk` chain of 223, all 7,379 flops; every chain shifts a random pattern through on the final netlist; shift-mode setup and hold met at every corner | own checks, v9 release | met (the shift simulation is zero-delay) |
 | Outline twice as wide as tall, at most 48,100 um2 | die 309.96 x 154.98 um (48,038 um2), the outline fixed at RTL freeze | v9 release (`goals`) | met |
-| Clock skew (the specification's target: 50 ps over the `clk` registers and SRAM pins) | `clk` 113.9 ps at SS and 90.6 ps at FF, registers 331.1 to 445.0 ps at SS; SRAM clock pins -18.7 to +34.3 ps from the register mean; `hclk` skew 10.3 ps | own checks (v9) | missed by 63.9 ps (open items) |
+| Clock skew (the specification's target: 50 ps over the `clk` registers and SRAM pins) | `clk` 113.9 ps at SS and 90.6 ps at FF, registers 331.1 to 445.0 ps at SS; SRAM clock pins -18.7 to +34.3 ps from the register mean; `hclk` skew 10.3 ps. Run v12, not released: 45.7 ps at SS and 36.8 ps at FF, registers 390.6 to 436.3 ps at SS, SRAM pins -19.6 to +12.0 ps | own checks (v9); own checks (v12) | missed by 63.9 ps in the release; met in run v12, which fails sign-off's hold at FF (open items) |
 | Starting utilization 54% | 54.6% in the final database | own checks (v9) | met |
 | Pin edges (input west, output east, AHB and clocks north) | every signal pin on its edge, scan pins south | v9 views read back | met |
 | Signals on M1 to M7, M8 and M9 for power | signal wires on M2 to M7 only, supply straps on M8 and M9 | v9 release (`routing`) | met |
@@ -59,15 +63,16 @@ The register file does not give every bit six write sources and six 32-way read 
 
 ## Open items and known weaknesses
 
-- The `clk` spread misses the specification's 50 ps target: 113.9 ps at SS and 90.6 ps at FF in run v9, the release (`make own-checks` fails on it), and 55.7 ps at SS and 55.2 ps at FF in run v10, which is not released. Three attempts have not closed it: run v8's padding to the target (54.9 ps), run v9's mend of leaves across macros (113.9 ps, an inner net of the tree then ran across both working SRAMs) and run v10's split clock gates, mended tree nets and padding on global-routing parasitics (55.7 ps). In run v10 the 15 latest of the tree's 498 leaves are all gated leaves of the register file (411 to 421 ps at SS against 365 to 410 ps for the rest), each behind an `ICGx1` clock gate, and extraction put the spread 16 to 19 ps above the global-routing figure that the padding aimed at (it allowed 12). A fourth attempt, run v11's flow (wide leaves halved, clock-tree swaps in the ECO on the extracted tree), has run only to global routing (`runs/v11.rst`): there its registers read 57.8 ps apart at SS and 41.0 ps at FF, and whether the ECO's swaps close the rest is open. On copies of run v10's routed database the swaps took 55.7 to 42.2 ps at SS and 48.5 to 42.5 ps at FF with 3 swaps (the ECO's own lines, `runs/clock_tree_v11.rst`). Not yet tried: a stronger clock gate on the register file's entries. Sign-off's setup, hold and port-skew checks pass on run v9's and run v10's arrivals.
+- The `clk` spread misses the specification's 50 ps target in the release: 113.9 ps at SS and 90.6 ps at FF in run v9 (`make own-checks` fails on it), and 55.7 ps at SS and 55.2 ps at FF in run v10, which is not released. Run v12, the fourth attempt, meets it (45.7 ps at SS, 36.8 ps at FF, `make own-checks` passes), but is not released, since sign-off's hold at FF fails on it (next item). Three attempts before it did not close it: run v8's padding to the target (54.9 ps), run v9's mend of leaves across macros (113.9 ps, an inner net of the tree then ran across both working SRAMs) and run v10's split clock gates, mended tree nets and padding on global-routing parasitics (55.7 ps). In run v10 the 15 latest of the tree's 498 leaves are all gated leaves of the register file (411 to 421 ps at SS against 365 to 410 ps for the rest), each behind an `ICGx1` clock gate, and extraction put the spread 16 to 19 ps above the global-routing figure that the padding aimed at (it allowed 12). The fourth, run v11's flow (wide leaves halved, clock-tree swaps in the ECO on the extracted tree), read 57.8 ps at SS and 41.0 ps at FF at global routing (`runs/v11.rst`); in run v12 the extracted spread was 61.2 ps at SS before the ECO, and eight clock swaps took it to 45.7 ps (`runs/v12.rst`). On copies of run v10's routed database the swaps took 55.7 to 42.2 ps at SS and 48.5 to 42.5 ps at FF with 3 swaps (the ECO's own lines, `runs/clock_tree_v11.rst`). Not tried: a stronger clock gate on the register file's entries. Sign-off's setup, hold and port-skew checks pass on run v9's, run v10's and run v12's arrivals, hold at FF aside in run v12.
+- Run v12 misses hold at FF by 5.84 ps at sign-off, in both modes, on the scan hop `u_engine/slot_data_6[63]` to `u_scheduler/long_lp_q[3]/SI` (-13.89 ps on the extracted route before the ECO), and by 0.04 ps on a second endpoint. Global routing's hold repair aimed at a 10 ps margin; extraction read this hop about 24 ps worse, and the ECO, which swaps only threshold voltages, had no slower twin left on the path once its launch flop went to RVT. The next step is a hold buffer on such a hop in the ECO, with incremental routing, which run v5's attempt did not route (`runs/v12.rst`).
 - Hold at FF has +2.4 ps at sign-off in release 1.1 (run v8: +5.0 ps; run v10: +5.2 ps), on working SRAM 0's write data, and run v9's ECO report read -0.43 ps on the scan-in hop `scan_in[1]` to `u_ddc/long_word[23]/SI`, where sign-off, which takes the port budget from a reference register of its own, reads +3.2 ps. Flat timing at the SoC may read a block's internal hold a few ps worse than the block alone.
-- Detailed routing takes long: 1 hour 50 minutes in run v9, its last five passes on one spot west of working SRAM 0, and 2 hours 28 minutes in run v10, whose second and third passes took 27 and 25 minutes each; where run v10's violations lay was not read.
+- Detailed routing takes long: 4 hours 16 minutes in run v12, whose sixth to ninth passes (about 104 minutes) worked on one spot of the register file at x 119 to 121 um, y 118 to 129 um, where leaf pads of the tree stage and of the padding after global routing crowd the gcells that global routing's incremental route had left over by one track; 1 hour 50 minutes in run v9, its last five passes on one spot west of working SRAM 0, and 2 hours 28 minutes in run v10, whose second and third passes took 27 and 25 minutes each; where run v10's violations lay was not read.
 - Hold repair after the tree adds many buffers: 1,696 in run v9 and 1,778 in run v10 (v8: 1,281; v6: 195). On run v10's tree (trial x10e), of the 1,158 whose chain first reaches a logic gate, a sample of one in four ends two times in three at an SRAM input, mostly write data, whose view asks 50 ps of hold at every pin; the third that ends at a flop's `D` was not traced (`runs/clock_tree_v10.rst`).
 - `make check-views` fails on release 1.1's views (run v9): both timing models give the scan outputs' clock-to-output 2.1 to 7.7 ps early (1.6 to 8.5 ps in run v8), because the wire from each chain's last buffer, 22 to 148 um from its south pin, has a resistance that a Liberty table indexed by the SoC's load cannot hold. Every other arc agrees with the database within 1 ps or 0.5% (`doc/integration.rst`, section Timing models). Run v10's flow moved each output port's buffer to its pin, and `make check-views` passed on its database and views (scan outputs within 0.60 ps); that change waits with run v10's others, and those views are not released.
 - The `rtl` check proves 24,117 of 24,119 compare points; `u_scheduler.blocks_dropped[1]` and `[2]` rest on its random runs (64 of 20,000 cycles), which show no difference. Why the proof leaves those two bits undecided was not traced.
 - The flow leaves `scan_en` free so that its tree and the shift paths' hold are built, and treats its paths into the `hclk` chain as false, since their input delay already counts the mean `clk` arrival. Sign-off holds `scan_en` in both modes and never sees that exception.
-- In run v11 the flow's setup repair ended at -18.8 ps after the tree and -22.7 ps after global routing on `u_engine/u_datapath_gate/u_icg/SE`, a clock gate's test enable on `scan_en` (run v10: +0.026 ps after global routing). Sign-off holds `scan_en`, so it does not time that path; why it got worse in run v11 (the later insertion delay, 484 ps at global routing against run v10's 446, is a likely cause) was not traced.
-- The fallback after a congested incremental route (commit f0c31eb) routes every net again after the leaf padding, so the route that detailed routing follows is not the one that the padding balanced; in trial v11b a scratch reading put the spread at 57.8 ps at SS where the padding's last line read 38.0 ps (`runs/v11.rst`).
+- In runs v11 and v12 the flow's setup repair ended at -18.8 ps after the tree and -22.7 ps after global routing on `u_engine/u_datapath_gate/u_icg/SE`, a clock gate's test enable on `scan_en` (run v10: +0.026 ps after global routing), and run v12's ECO read -40.25 ps there on extracted parasitics. Sign-off holds `scan_en`, so it does not time that path; why it got worse in run v11 (the later insertion delay, 484 ps at global routing against run v10's 446, is a likely cause) was not traced.
+- The fallback after a congested incremental route (commit f0c31eb) routes every net again after the leaf padding, so the route that detailed routing follows is not the one that the padding balanced; in trial v11b a scratch reading put the spread at 57.8 ps at SS where the padding's last line read 38.0 ps (`runs/v11.rst`), and run v12's extraction read 61.2 ps before the ECO's clock swaps took it to 45.7 ps.
 - The power and IR checks take the typical corner, which is sign-off's default. `make leakage` gives the slow corner's leakage as an estimate (2.57 mW at SS against 1.29 mW at TT, v9), since the SRAMs' Liberty is typical only.
 - Two mutants survive (28 of 30 caught), both shown by reasoning to change no port behaviour: `waiting_maximum` cleared on accept, and the reset term of a working SRAM's read enable (`runs/first_function_runs.rst`).
 - The transform passes and the spectrum multiply can never overflow 16 bits, so their saturation logic never acts and the saturation case exercises only the output conversion and the downconverter.
@@ -104,6 +109,6 @@ The project needs the installed `signoff` command, which is its sign-off (only `
 
     make test
 
-It runs the model's checks, regenerates the cases and fails if they differ from the committed ones, checks that the documents parse, runs the four-state reset simulation, runs `signoff` on lock, design, bench, coverage and mutants, takes the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), runs `signoff run --early` on the placed database, and holds the placed design to the floorplan and scan targets. The checks that need no layout run beside synthesis, and the early run beside the floorplan check. On a clean clone with an empty HOME, `.ci/run` passed in 11 minutes at commit 784867d, in 16 minutes at commit ad6b1fa with run v8's flow beside it, and in 11 minutes at commit cbc9ec8 with run v9's routing beside it (`runs/runs.rst`).
+It runs the model's checks, regenerates the cases and fails if they differ from the committed ones, checks that the documents parse, runs the four-state reset simulation, runs `signoff` on lock, design, bench, coverage and mutants, takes the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), runs `signoff run --early` on the placed database, and holds the placed design to the floorplan and scan targets. The checks that need no layout run beside synthesis, and the early run beside the floorplan check. On a clean clone with an empty HOME, `.ci/run` passed in 11 minutes at commit 784867d, in 16 minutes at commit ad6b1fa with run v8's flow beside it, in 11 minutes at commit cbc9ec8 with run v9's routing beside it, in 25 minutes at commit 4e10a3f on the machine of run v11, and in 11 minutes at commit d3f7220 on the machine of run v12 with that run's clock tree and global routing beside it (`runs/runs.rst`).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, writes the hand-off views, and runs the full `signoff` run (recording its main figures in `runs/signoff.csv`), the project's own checks, the scan shift simulation, the read-back of the views and the leakage report. For run v9 the flow to GDS took 2 hours 21 minutes (1 hour 50 minutes of it in detailed routing) on a 15-core machine (eight threads, twelve for detailed routing and the ECO) and the sign-off run 17 minutes. Other targets: `make final` (flow to the routed, filled database and GDS, the timing ECO included), `make views` (GDS, LEF, SS and FF Liberty each written in a session of its own from an SDC without `set_driving_cell`, netlist, SPEF, SDC in `build/views/`), `make check-views` (the views read back against the database), `make views-commit` (the LEF and both Liberty files into `views/`), `make own-checks` (utilization, SLVT share, the clock tree against its 50 ps target, the one-cycle register-file read, the nine-cycle loop), `make scan-check` (shift through every chain on the final netlist), `make leakage` (leakage at SS), `make cases`, `make bench`, `make mutants`, `make reset-check`, `make cells`, `make floorplan-picture ODB=...` (die, core, macros by role, cells by unit and pins of a placed database), and the stages `make synth`, `make floorplan`, `make place`, `make cts`, `make route`. A stage reruns when the content of its inputs changes.
