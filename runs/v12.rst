@@ -193,7 +193,15 @@ delay at 390.6 to 436.3 ps at SS and the SRAM clock pins -19.6 to +12.0 ps
 from the register mean. The fourth attempt (halved wide leaves and the
 ECO's clock swaps on the extracted tree) closes it.
 
-``make scan-check`` passed (8 chains, 7,379 flops, every flop in place).
+``make scan-check`` passed (8 chains, 7,379 flops, every flop in place),
+``make check-views`` passed (``CHECK VIEWS PASS``; scan outputs within
+0.60 ps), and ``make leakage`` read::
+
+    Leakage at SS: standard cells 1.583 mW, SRAM macros 1.031 mW (typical-only Liberty), total 2.614 mW
+
+The views check's own timing of the netlist with the fast SPEF in mode
+``shift`` read its worst hold at +5.13 ps, where sign-off reads -5.84 ps
+at FF on the scan hop above; the two were not compared path by path.
 The pictures of the final database are ``v12_floorplan.png`` (``make
 floorplan-picture``: macros, cells by unit, pins) and ``v12_routed.png``
 (``scripts/layout_picture.py`` on the final DEF).
