@@ -215,7 +215,23 @@ miss is the only failure of sign-off that the design has; every own check
 passes on this run. Global routing's hold repair works to a 10 ps margin
 on global-routing parasitics, and this scan hop read about 24 ps worse
 once extracted (-13.89 ps before the ECO), which the ECO's threshold-voltage
-swaps cannot make up once the path has no faster cell left. A hold buffer
+swaps cannot make up once the path has no faster cell left. Sign-off's path
+report at FF (mode ``func``) shows why::
+
+    0.2331 ^ u_engine/slot_data_6[63]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    0.2657 v u_engine/slot_data_6[63]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    0.2881 v hold14326/Y (BUFx2_ASAP7_75t_R)
+    0.2887 v u_scheduler/long_lp_q[3]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+    0.2827 ^ u_scheduler/long_lp_q[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.2946   data required time
+    -0.0058   slack (VIOLATED)
+
+The hop launches from a leaf of the engine's gated datapath tree, behind
+``u_engine/u_datapath_gate/u_icg`` and three leaf pads, and captures on a
+leaf of the register tree, behind four leaf pads; the capture clock
+arrives 49.6 ps after the launch clock on this path (early launch, late
+capture), and the data path is one flop and one buffer, both RVT. A hold
+buffer
 inserted by the ECO on the routed database, with incremental global and
 detailed routing, is the fix to build next; run v5's attempt at such an
 ECO met 915,452 router violations in its first pass, whose cause was not
