@@ -165,17 +165,20 @@ module spc_fabric_regs (
   // Spectrum access request. A toggle of access_request asks, and the access
   // is answered once the synchronised acknowledge has followed it. An access
   // open when the core goes into reset ends in ERROR, and the core drops its
-  // request while it settles.
+  // request while it settles. No access starts in a cycle with hresetn low,
+  // since the master may already have dropped its write data.
+  logic access_phase;
   logic access_open;
   logic access_outstanding;
   logic access_start;
   logic access_abort;
   logic access_answer;
 
+  assign access_phase = hresetn & (ahb_state == AHB_ACCESS);
   assign access_outstanding = access_request ^ access_acknowledge_sync;
-  assign access_start = (ahb_state == AHB_ACCESS) & ~access_open & ~access_outstanding & ~core_in_reset_sync & ~fabric_settling;
-  assign access_abort = (ahb_state == AHB_ACCESS) & core_in_reset_sync;
-  assign access_answer = (ahb_state == AHB_ACCESS) & access_open & ~access_outstanding & ~core_in_reset_sync;
+  assign access_start = access_phase & ~access_open & ~access_outstanding & ~core_in_reset_sync & ~fabric_settling;
+  assign access_abort = access_phase & core_in_reset_sync;
+  assign access_answer = access_phase & access_open & ~access_outstanding & ~core_in_reset_sync;
 
   always_ff @(posedge hclk) begin
     if (reset) begin
@@ -193,9 +196,10 @@ module spc_fabric_regs (
     end
   end
 
-  // Once the core has answered, the payload turns into a read. After
-  // hresetn the core may see a request again and repeat the last access,
-  // which is then harmless.
+  // Once the core has answered, the payload turns into a read. The reset
+  // clears the toggle, so both sides of the handshake start from a known
+  // value, and a request that this makes carries the stored payload, a read
+  // or the access still open, which the core then does again.
   always_ff @(posedge hclk) begin
     if (access_start) begin
       access_write <= data_write;
@@ -356,7 +360,7 @@ module spc_fabric_regs (
   logic reset_copy_wanted;
   logic reset_copy_open;
 
-  assign copy_start = copy_pending & ~copy_request & ~copy_acknowledge_sync & ~fabric_settling & ~core_in_reset_sync;
+  assign copy_start = hresetn & copy_pending & ~copy_request & ~copy_acknowledge_sync & ~fabric_settling & ~core_in_reset_sync;
   assign copy_done = copy_request & copy_acknowledge_sync & ~core_in_reset_sync;
   assign copy_busy = copy_pending | copy_request | copy_acknowledge_sync;
 

@@ -297,16 +297,36 @@ module spc_line_control (
   assign short_lp = event_lp;
   assign short_shift = event_shift_short;
 
-  // Distance to the next point where a long batch can become ready
+  // Distance to the next point where a long batch can become ready. The
+  // counters pass a ready point when its job is pushed, some 60 to 80 cycles
+  // before the batch reaches the scheduler, so the distance reads 0 from
+  // that push, or from the end that releases a waiting batch, until the
+  // batch is out.
+  logic batch_passed;
+  logic batch_in_flight;
   logic last_hop;
   logic [9:0] to_next_hop;
   logic [8:0] distance;
+
+  assign batch_passed = (trigger & (hop != 4'd0) & (chunk == 2'd0) & (word == 7'd127)) | waiting;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      batch_in_flight <= 1'b0;
+    end else if (batch_passed) begin
+      batch_in_flight <= 1'b1;
+    end else if (long_ready) begin
+      batch_in_flight <= 1'b0;
+    end
+  end
 
   assign last_hop = (hop + 4'd1) == line_hops;
   assign to_next_hop = 10'd512 - {1'b0, position};
 
   always_comb begin
-    if (~in_line) begin
+    if (batch_in_flight) begin
+      distance = 9'd0;
+    end else if (~in_line) begin
       distance = 9'd511;
     end else if (hop == line_hops) begin
       distance = 9'd0;
