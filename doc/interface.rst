@@ -348,7 +348,9 @@ The core works from its own copy of ENABLE, H, Lp, SHIFT_SHORT and SHIFT_LONG.
 Every write to CTRL, HOPS, PULSE or SHIFT sends the whole set to the core.
 Writes made while a copy is outstanding are merged, and the next copy carries
 the register values at the time it is sent. COPY_BUSY reads 1 while a copy is
-outstanding or waiting to be sent.
+outstanding or waiting to be sent. After a core reset, CORE_RESET tells when the
+core holds the register values, because COPY_BUSY shows the copy that the core
+asks for only once that request has reached the fabric.
 
 The core range-checks H and Lp when a copy arrives. If either is out of range,
 the whole copy is rejected, the core keeps its old copy, and CONFIG_ERROR is
@@ -363,15 +365,15 @@ the set that was current at its ``bf_start``.
 The four phases of a copy's handshake each pass a two-flop synchronizer, so the
 handshake takes a few ``hclk`` cycles, and a copy merged behind an outstanding
 one waits for that handshake to end. A test that needs to know which set a line uses keeps
-its register write at least 64 ``clk`` cycles away from that line's
-``bf_start``.
+its register write, counted from the ``hclk`` edge that ends its data phase, at
+least 64 ``clk`` cycles away from that line's ``bf_start``.
 
 Status and interrupt
 --------------------
 
 The core sends snapshots of its state to the fabric continuously. IDLE,
 LINE_COUNT, DROPPED_BLOCKS and DROPPED_SAMPLES show the last snapshot, so they
-lag the core by up to one snapshot round trip. A snapshot is taken whole, so a
+lag the core by up to one snapshot round trip, at most 40 ``clk`` cycles. A snapshot is taken whole, so a
 read does not mix two.
 
 .. list-table::
@@ -420,8 +422,9 @@ three ways:
 
 * it runs to its normal end after *H* hops,
 * it ends at the next ``bf_start``, which then starts no line,
-* it ends when no beat has arrived for 64 cycles, because the input has
-  stopped.
+* it ends when no beat has arrived for 64 cycles (a gap of 67 ``clk`` cycles
+  or more between beat-0 events ends it, and one of 66 or less does not),
+  because the input has stopped.
 
 The last two end the line as a cut does, so the hop in progress is dropped and
 counted. Blocks already queued complete and are sent. The core is then idle and
@@ -460,7 +463,8 @@ snapshot after release. The spectrum store keeps its contents.
 When the core leaves reset, its copy holds the register defaults (ENABLE 0),
 its line count, counters and ring start from zero, and it asks the fabric for
 the whole set. The fabric sends the current register values with no firmware
-write and sets CORE_RESET. The core then ignores beats until the next
+write and sets CORE_RESET. The set reaches the core within 50 ``clk`` cycles
+after ``rst_n`` rises, or after ``hresetn`` rises if that is later. The core then ignores beats until the next
 ``bf_start`` at which its ENABLE copy is 1, and that line is line 0.
 
 In the first cycle after release, an AHB transfer is served as usual, because
@@ -475,8 +479,9 @@ ENABLE 1 reaches the core first.
 Fabric reset
 ------------
 
-While ``hresetn`` is low, ``ahb_hreadyout`` stays high, transfers are not
-taken, ``irq`` is 0 and the registers return to their reset values. The core
+From the first rising ``hclk`` edge that samples ``hresetn`` low,
+``ahb_hreadyout`` is high, transfers are not taken, ``irq`` is 0 and the
+registers hold their reset values. The core
 runs on with its copy. A copy that was in flight is taken by the core whole or
 not at all, because its payload registers are not cleared by ``hresetn``. A
 spectrum access that had reached the core is completed there or not at all, so

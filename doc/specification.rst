@@ -355,10 +355,12 @@ its last complete hop had parity 1.
 of ENABLE is 1 (see Registers and crossings). *p*\ :sub:`line` is 0 for the
 first line after reset, and the next line starts at the parity of the last
 complete hop plus one. A line normally ends when *t* reaches 384\ *H*, and the
-blocks of hop *H* - 1 are then ready with a zero quarter 3.
+blocks of hop *H* - 1 are then ready with a zero quarter 3. Its last input
+sample, 768\ *H* - 1, belongs to the line and is not counted as dropped.
 
 A ``bf_start`` in mid-line, with or without ENABLE, cuts the line. The hop in
-progress is dropped and its samples are counted as dropped. A block still
+progress is dropped and its samples are counted as dropped. It forms no block,
+so it adds nothing to DROPPED_BLOCKS and does not set OVERRUN. A block still
 waiting for its quarter 3 becomes ready with a zero quarter 3. The next line
 starts at the parity of the dropped hop, so that the ring stays on hop
 boundaries and each block keeps its quarters in four banks. A cut that falls
@@ -646,13 +648,17 @@ Scheduler
 The scheduler (``spc_scheduler``) queues ready blocks and offers them to the
 engine one at a time.
 
-* Long blocks go first, in beam order 0 to 7, as soon as they are ready.
+* Long blocks go first, in beam order 0 to 7, as soon as they are ready. At a
+  line's end the last two long batches of the line can wait together, and the
+  older goes first.
 * A short block starts only when no long block waits and
   ``next_ready_distance`` is at least 32 output samples (2,048 cycles). That
   distance counts to the next *t* with *t* mod 384 = 127 and *t* >= 511, or to
-  the line's end at *t* = 384\ *H*, whichever comes first. While no line is
-  active the distance reads 511 and short blocks run freely. Short blocks go in
-  beam order.
+  the line's end at *t* = 384\ *H*, whichever comes first. Once the line
+  control passes such a point, or ends a line with a batch still waiting, the
+  distance reads 0 until that batch is queued. While no line is active and no
+  batch is on its way the distance reads 511 and short blocks run freely.
+  Short blocks go in beam order.
 
 The hold-back keeps the engine free when a long batch arrives, which the
 deadline below depends on.
@@ -747,7 +753,8 @@ The pair's ports are:
    * - ``next_ready_distance[8:0]``
      - out
      - output samples to the next point where a long batch can become ready,
-       saturating at 511, and 511 while no line is active
+       saturating at 511, 0 from such a point until its batch is queued, and
+       511 while no line is active and no batch is on its way
    * - ``fs_req``, ``fs_word[6:0]``, ``fs_beam[2:0]``, ``fs_slots[11:0]``,
        ``fs_zero[3:0]``
      - in
