@@ -55,7 +55,7 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_RESULTS)/4_cts.odb FORCE
 	$(call stage_stamp,grt route,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(CURDIR)/flow/scripts/repair_slew.tcl $(CURDIR)/flow/scripts/clock_padding.tcl)
 
 $(FLOW_STAMPS)/eco.hash: $(FLOW_RESULTS)/5_2_route.odb FORCE
-	$(call stage_stamp,route,$(FLOW_RESULTS)/5_2_route.odb $(CURDIR)/flow/scripts/eco.tcl $(CURDIR)/flow/scripts/clock_padding.tcl)
+	$(call stage_stamp,route,$(FLOW_RESULTS)/5_2_route.odb $(CURDIR)/flow/scripts/eco.tcl $(CURDIR)/flow/scripts/eco_hold_buffers.tcl $(CURDIR)/flow/scripts/clock_padding.tcl)
 
 $(FLOW_STAMPS)/final.hash: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call stage_stamp,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc)

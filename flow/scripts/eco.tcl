@@ -3,14 +3,13 @@
 # setup that only the extracted wires show. This stage narrows the clk spread
 # by swapping clock-tree cells for twins of another threshold voltage, mends
 # hold by swapping cells for their slower twins and setup by swapping them
-# for their faster twins, places the fill, and extracts again. It reads
-# 5_2_route.odb and writes 5_3_fillcell.odb in place of the flow's own fill
-# step.
+# for their faster twins, adds hold buffers where no swap is left, places the
+# fill, and extracts again. It reads 5_2_route.odb and writes
+# 5_3_fillcell.odb in place of the flow's own fill step.
 #
-# The twins share their footprint and pins, so no wire moves and nothing is
-# rerouted. An ECO that inserted buffers and rerouted the touched nets
-# (run v5's first attempt) sent the incremental detailed route into 915,452
-# violations at half of its first pass, so it was stopped.
+# The twins share their footprint and pins, so no wire moves. Only the hold
+# buffers (flow/scripts/eco_hold_buffers.tcl) need routing, and only their
+# own nets are routed again.
 #
 # extract_parasitics drops the router's patch wires from the database it
 # runs on, and run v6 wrote its result after extracting: sign-off then found
@@ -19,8 +18,9 @@
 # the session with exit once done):
 #   swap    extract the routed database, choose the swaps, write them to
 #           5_eco_swaps.txt; the database is not written
-#   apply   read the routed database again, make the swaps, place the fill
-#           and write 5_3_fillcell.odb, with no extraction
+#   apply   read the routed database again, make the swaps, add and route
+#           the hold buffers on the swap session's parasitics, place the
+#           fill and write 5_3_fillcell.odb, with no extraction
 #   report  extract 5_3_fillcell.odb and report its timing and slew; the
 #           database is not written
 
@@ -32,6 +32,7 @@ if {![info exists ::env(ECO_STEP)] || $::env(ECO_STEP) ni {swap apply report}} {
 }
 set step $::env(ECO_STEP)
 set swap_file $::env(RESULTS_DIR)/5_eco_swaps.txt
+set hold_left_file $::env(RESULTS_DIR)/5_eco_hold_left.txt
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$step eq "report"} {
   load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -40,7 +41,19 @@ if {$step eq "report"} {
 }
 set block [ord::get_db_block]
 
-# Apply: the swaps chosen on the extracted copy, then the fill
+# Hold margin at FF and setup floor at SS, in ps
+set hold_margin 5
+set setup_floor 5
+proc hold_endpoints {margin} {
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+    lappend endpoints [get_full_name [lindex [[$path_end path] pins] 0]]
+  }
+  return $endpoints
+}
+
+# Apply: the swaps chosen on the extracted copy, hold buffers where the
+# swaps were not enough, then the fill
 if {$step eq "apply"} {
   set file [open $swap_file]
   set swaps [split [string trim [read $file]] "\n"]
@@ -60,12 +73,22 @@ if {$step eq "apply"} {
     incr count
   }
   puts "ECO cells swapped: $count"
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-  exit
-}
 
+  # Hold buffers
+  # An endpoint that the swaps leave under the hold margin at FF gets a hold
+  # buffer from the resizer, timed on the swap session's extraction (the
+  # swaps move no wire). The other cells are locked while the buffers are
+  # legalised, and only the nets that the buffers touch are routed again.
+  # Run v12 ended at -5.84 ps at sign-off on a scan hop whose two cells were
+  # already RVT, so no swap was left to make.
+  set file [open $hold_left_file]
+  set hold_left [string trim [read $file]]
+  close $file
+  if {$hold_left ne ""} {
+    source [file join [file dirname [info script]] eco_hold_buffers.tcl]
+  }
+
+  filler_placement $::env(FILL_CELLS)
 # Constraints as after the tree
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
@@ -288,16 +311,7 @@ set_timing_derate -early 0.95 -net_delay
 # the next cell is tried. Paths are found again after every swap, since a
 # swap invalidates the timer's paths, and their slacks come in seconds while
 # command options are in ps.
-set hold_margin 5
-set setup_floor 5
 set swapped_for_hold 0
-proc hold_endpoints {margin} {
-  set endpoints {}
-  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
-    lappend endpoints [get_full_name [lindex [[$path_end path] pins] 0]]
-  }
-  return $endpoints
-}
 
 for {set round 1} {$round <= 4} {incr round} {
   set count 0
@@ -403,6 +417,13 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "ECO setup endpoints left under $setup_margin ps at SS: [llength [setup_endpoints $setup_margin]]"
 puts "ECO cells swapped for setup: $swapped_for_setup"
+
+# Endpoints still under the hold margin, for the hold buffers of the apply step
+set file [open $hold_left_file w]
+foreach endpoint [hold_endpoints $hold_margin] {
+  puts $file $endpoint
+}
+close $file
 
 # The swaps, in the order made; a cell swapped twice keeps its last twin
 set file [open $swap_file w]
