@@ -1550,6 +1550,10 @@ generator.
        low for ``data`` cycles from now, and 0xF004 waits until a header beat
        has been transferred and then holds ``out_ready`` low for ``data``
        cycles. Otherwise ``out_ready`` follows the case's own pattern.
+       0xF005 takes the spectrum write after it, with the core idle, and pulls
+       ``hresetn`` low for ``data`` ``hclk`` cycles from that write's first
+       data-phase cycle, in which the testbench drives other write data. The
+       word is then read back and must hold its old value or the new one.
    * - ``spectrum.hex``
      - 1,024 words (512 *f* + *p*), written over AHB with the core disabled
        before the first action.
@@ -1558,7 +1562,11 @@ generator.
        digits a line. A packet's length follows from its gate count. Every
        received packet must equal one packet of either file, matched by header
        with bit-exact data, and every packet of ``required.hex`` must arrive
-       once. Packets may arrive in any order.
+       once. Packets may arrive in any order, except as ``order.hex`` requires.
+   * - ``order.hex``
+     - Sequences of headers, 16 hex digits a line, each sequence closed by a
+       zero line. Each header names one required packet, and the packets of a
+       sequence must leave in the listed order. Packets not listed are free.
    * - ``counts.hex``
      - The expected final ``{DROPPED_SAMPLES[15:0], LINE_COUNT[15:0]}`` where
        they are determinate, 0xFFFF where they are not checked.
@@ -1582,6 +1590,10 @@ The testbench has at most twelve runs, under 40 s together:
      - ``out_ready`` low in bursts during drains.
    * - cut
      - A line cut 64 output samples into a hop, and the lines after it.
+       ``out_ready`` is held low during line 1's short batch until about 2,800
+       cycles before *t* = 511, so that only shorts 0 and 1 have run when the
+       hold-back applies. The hop 0 batch must leave ahead of shorts 2 to 7, and
+       the hop 1 batch ahead of shorts 3 to 7.
    * - config_midline
      - Lp and H written in mid-line.
    * - core_reset
@@ -1590,7 +1602,9 @@ The testbench has at most twelve runs, under 40 s together:
        the first cycle after release. Output resumes with no firmware write.
    * - fabric_reset
      - ``hresetn`` in mid-traffic, then a register write and read-back in the
-       first cycle after release.
+       first cycle after release. With the core idle at the end, three spectrum
+       writes meet ``hresetn`` in their first data-phase cycle, after one, two
+       and one spectrum accesses since the last fabric reset.
    * - spectrum
      - A spectrum access while running gets ERROR. The core is disabled
        between dwells, IDLE is awaited, the spectra are rewritten and the core
@@ -1599,11 +1613,14 @@ The testbench has at most twelve runs, under 40 s together:
      - ENABLE cleared with the input stopped in mid-line. The core goes idle
        without a ``bf_start``.
    * - overrun
-     - ``out_ready`` held low long enough to drop blocks. Only optional
-       packets. DROPPED_BLOCKS must equal the number of blocks that never
-       arrived, with OVERRUN and ``irq`` set. While ``out_ready`` is held,
-       DROPPED_BLOCKS must rise first by the queued blocks and then by one
-       for the active first stage that the ring writer reaches.
+     - ``out_ready`` held low from just after the hop 0 batch is ready until
+       5,000 cycles after the line's end. Only the hop 0 blocks that the ring
+       writer reaches are optional, so the hop 1 batch, which waits through
+       the line's end, must be sent in full. DROPPED_BLOCKS must equal the
+       number of blocks that never arrived, with OVERRUN and ``irq`` set.
+       While ``out_ready`` is held, DROPPED_BLOCKS must rise first by the
+       queued blocks and then by one for the active first stage that the ring
+       writer reaches.
    * - saturation
      - Full-scale inputs that clip the downconverter, and output shifts that
        clip the output conversion, with the flag checked.

@@ -10,8 +10,9 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from salalah import Action, CaseModel  # noqa: E402
-from salalah.chain import (CORE_RESET, CTRL, FABRIC_RESET, HOLD_AFTER_HEADER, HOLD_READY, HOPS, IRQ_ENABLE, PULSE,  # noqa: E402
-                           SAMPLE_CYCLES, SHIFT, SPECTRUM_BASE, SPECTRUM_WRITE_CYCLES, WAIT_IDLE)
+from salalah.chain import (CORE_RESET, CTRL, FABRIC_RESET, FABRIC_RESET_WRITE, HOLD_AFTER_HEADER, HOLD_READY,  # noqa: E402
+                           DDC_LATENCY_CYCLES, HOPS, IRQ_ENABLE, LONG, PULSE, SAMPLE_CYCLES, SHIFT, SHORT,
+                           SPECTRUM_BASE, SPECTRUM_WRITE_CYCLES, WAIT_IDLE)
 from salalah.ddc import downconvert  # noqa: E402
 from salalah.engine import BIN_OF_POSITION, POINTS  # noqa: E402
 
@@ -151,6 +152,7 @@ class CaseBuilder:
         self.start = np.zeros(records, dtype=bool)
         self.data = np.zeros((records, BEAMS, 2), dtype=np.int64)
         self.actions = []
+        self.orders = []
         self.spectra = SPECTRA
 
     def write(self, sample, address, data=0):
@@ -172,6 +174,10 @@ class CaseBuilder:
     def line(self, sample, length, scene):
         self.samples(sample, scene.line(length), start=True)
         return sample + length
+
+    def order(self, *blocks):
+        """Blocks, each (line, channel, hop, beam), whose packets must leave in this order."""
+        self.orders.append(blocks)
 
     def spectrum_rewrite(self, sample, spectra):
         for word, value in enumerate(spectrum_words(spectra)):
@@ -222,6 +228,12 @@ class CaseBuilder:
                 beats.extend(f"{beat:016x}" for beat in packet.beats())
             write_text(folder / file_name, beats)
 
+        lines = [title]
+        for sequence in self.orders:
+            lines.extend(f"{ordered_packet(self.name, result, key).header():016x}" for key in sequence)
+            lines.append(f"{0:016x}")
+        write_text(folder / "order.hex", lines)
+
         counts = (result.dropped_samples & 0xFFFF) << 16 | (result.line_count & 0xFFFF)
         write_text(folder / "counts.hex", [title, f"{counts:08x}"])
         notes.append((self.name, len(self.present), len(result.required), len(result.optional),
@@ -239,6 +251,18 @@ def check_unique_headers(name, packets):
         if header in seen and not np.array_equal(seen[header], packet.gates):
             raise RuntimeError(f"{name}: two packets share header {header:016x} with different data")
         seen[header] = packet.gates
+
+
+def ordered_packet(name, result, key):
+    """The required packet of block (line, channel, hop, beam), alone with its header."""
+    line, channel, hop, beam = key
+    found = [b.packet for b in result.blocks
+             if (b.line.number, b.channel, b.hop, b.beam) == (line, channel, hop, beam)]
+    if len(found) != 1 or found[0].optional:
+        raise RuntimeError(f"{name}: block {key} is not one required packet, so its order cannot be checked")
+    if sum(p.header() == found[0].header() for p in result.packets) != 1:
+        raise RuntimeError(f"{name}: block {key} shares its header with another packet")
+    return found[0]
 
 
 def check_small_first_pass(result, beam, hop):
@@ -337,6 +361,18 @@ def case_cut(shift_short, shift_long, notes):
     # Line 0 is cut 64 outputs into hop 1; line 1 then starts at parity 1
     sample = case.line(FIRST_LINE, HOP_SAMPLES + 128, Scene(40, STANDARD_GATES, STANDARD_AMPLITUDES))
     case.line(sample, 1536, Scene(41, STANDARD_GATES, STANDARD_AMPLITUDES))
+
+    # out_ready is held from 1,000 cycles after line 1's short batch is ready
+    # until 2,800 cycles before its hop 0 batch is. Only shorts 0 and 1 have run
+    # when the distance to t = 511 falls below 32, and longs go first, so the hop 0
+    # batch leaves ahead of shorts 2 to 7. The hop 1 batch, ready at the line's
+    # end, leaves ahead of shorts 3 to 7 at any block time above 1,600 cycles.
+    short_ready = SAMPLE_CYCLES * (sample + 2 * 255) + DDC_LATENCY_CYCLES
+    long_ready = SAMPLE_CYCLES * (sample + 2 * 511) + DDC_LATENCY_CYCLES
+    hold = (short_ready + 1000) // SAMPLE_CYCLES + 1
+    case.write(hold, HOLD_READY, long_ready - 2800 - SAMPLE_CYCLES * hold)
+    case.order(*[(1, LONG, 0, beam) for beam in range(BEAMS)], *[(1, SHORT, 0, beam) for beam in range(2, BEAMS)])
+    case.order(*[(1, LONG, 1, beam) for beam in range(BEAMS)], *[(1, SHORT, 0, beam) for beam in range(3, BEAMS)])
     case.write_files(case.build(), notes)
 
 
@@ -404,7 +440,24 @@ def case_fabric_reset(shift_short, shift_long, notes):
     # Line 1 runs to hop 1 and is ended by a bf_start with ENABLE clear
     case.line(sample, HOP_SAMPLES + 32, Scene(71, STANDARD_GATES, STANDARD_AMPLITUDES))
     case.write(sample + 600, CTRL, 0)
-    case.samples(sample + HOP_SAMPLES + 32, Scene(72, (), ()).noise_only(32), start=True)
+    end = sample + HOP_SAMPLES + 32
+    case.samples(end, Scene(72, (), ()).noise_only(32), start=True)
+
+    # With the core idle, spectrum writes to word 905 meet hresetn in their first
+    # data-phase cycle, after one, two and one spectrum accesses since the last
+    # hresetn. Each time the word must keep its old value or take the new one.
+    case.write(end + 40, WAIT_IDLE)
+    idle = end + 1000
+    case.write(idle, FABRIC_RESET, 8)
+    case.write(idle + 16, WAIT_IDLE)
+    word = SPECTRUM_BASE + 4 * 905
+    for due, before, cycles, value in ((idle + 20, 0x1F83D9AB, 2, 0x9DA50271),
+                                       (idle + 40, 0x5BE0CD19, 1, 0x510E527F),
+                                       (idle + 60, None, 1, 0x6A09E667)):
+        if before is not None:
+            case.write(due, word, before)
+        case.write(due, FABRIC_RESET_WRITE, cycles)
+        case.write(due, word, value)
     case.write_files(case.build(), notes)
 
 
@@ -450,9 +503,14 @@ def case_overrun(shift_short, shift_long, notes):
     amplitudes = STANDARD_AMPLITUDES + (2000, 600)
     case.line(FIRST_LINE, 2304, Scene(100, gates, amplitudes))
 
-    # out_ready low from just after hop 0's batch is ready until well into hop 2
-    case.write(FIRST_LINE + 1030, HOLD_READY, 30000)
-    case.write_files(case.build(all_optional=True), notes)
+    # out_ready low from just after hop 0's batch is ready until 5,000 cycles
+    # after the line's end. The ring writer drops the hop 0 blocks, but nothing
+    # writes the slots of the hop 1 batch after it is ready, so its blocks wait and
+    # are sent once out_ready returns, whatever the hop 2 batch does.
+    hold = FIRST_LINE + 1030
+    line_end = SAMPLE_CYCLES * (FIRST_LINE + 2304) + DDC_LATENCY_CYCLES
+    case.write(hold, HOLD_READY, line_end + 5000 - SAMPLE_CYCLES * hold)
+    case.write_files(case.build(), notes)
 
 
 def case_saturation(shift_short, shift_long, notes):

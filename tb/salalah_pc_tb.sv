@@ -353,6 +353,21 @@ module salalah_pc_tb;
     return packets.add_packets(file_words, required, name);
   endfunction
 
+  function automatic bit load_order();
+    string path = {case_directory, "/order.hex"};
+    logic [63:0] file_words[$];
+    if (!file_exists(path)) begin
+      $display("ERROR vectors: cannot open %s", path);
+      return 0;
+    end
+    foreach (packet_words[index])
+      packet_words[index] = {1'b1, 64'h0};
+    $readmemh(path, packet_words);
+    for (int index = 0; index < MAX_WORDS && !packet_words[index][64]; index++)
+      file_words.push_back(packet_words[index][63:0]);
+    return packets.add_order(file_words, "order.hex");
+  endfunction
+
   function automatic bit load_vectors();
     string path;
 
@@ -397,7 +412,7 @@ module salalah_pc_tb;
     action_count = 0;
     while (action_count < MAX_ACTIONS && !action_words[action_count][72]) begin
       logic [15:0] address = action_words[action_count][47:32];
-      if (!(address < 16'h2000 || (address >= 16'hF000 && address <= 16'hF004))) begin
+      if (!(address < 16'h2000 || (address >= 16'hF000 && address <= 16'hF005))) begin
         $display("ERROR vectors: actions.hex entry %0d has address %h", action_count, address);
         return 0;
       end
@@ -451,9 +466,12 @@ module salalah_pc_tb;
       return 0;
     if (!load_packets("optional.hex", 0))
       return 0;
+    if (!load_order())
+      return 0;
 
-    $display("NOTE case %s: %0d sample times, %0d actions, %0d required and %0d optional packets",
-             test_name, sample_count, action_count, packets.required_total, packets.optional_total);
+    $display("NOTE case %s: %0d sample times, %0d actions, %0d required and %0d optional packets, %0d ordered sequences",
+             test_name, sample_count, action_count, packets.required_total, packets.optional_total,
+             packets.order_sequences);
     return 1;
   endfunction
 
@@ -836,6 +854,51 @@ module salalah_pc_tb;
       error($sformatf("STATUS %h after hresetn, sticky bits not cleared", status));
   endtask
 
+  // The spectrum write after this action meets hresetn in its first data-phase
+  // cycle, with the core idle. The word must then read its old value or the new one.
+  task automatic fabric_reset_write_action(int position, int index, int cycles);
+    logic [12:0] address;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    int accesses;
+    int write_id;
+    bit failed;
+    if (position + 1 >= action_count || action_words[position + 1][47:32] < 16'h1000
+        || action_words[position + 1][47:32] >= 16'h2000 || cycles < 1) begin
+      error($sformatf("action %0d: a write under hresetn needs a spectrum write after it", position));
+      return;
+    end
+    address = action_words[position + 1][44:32];
+    data = action_words[position + 1][31:0];
+    old_value = spectrum_expected[address[11:2]];
+    wait_sample(index);
+    if (register_ctrl[0] || !idle_confirmed)
+      error($sformatf("action %0d: write under hresetn without a confirmed idle core", position));
+    accesses = ahb.spectrum_accesses;
+    write_id = ahb.push_reset_write(address, data, cycles);
+    ahb.wait_for(write_id);
+
+    fabric_reset_seen = 1;
+    register_defaults();
+    core_reset_expected = 0;
+    status_written = '0;
+    range_error_written = 0;
+
+    ahb.idle(4);
+    ahb.read(address, value, failed);
+    if (failed)
+      error($sformatf("spectrum read of word %0d after hresetn got ERROR", address[11:2]));
+    else if (value !== old_value && value !== data)
+      error($sformatf("spectrum word %0d read %h after hresetn met its write of %h, with %0d spectrum accesses since the last hresetn; expected %h or %h",
+                      address[11:2], value, data, accesses, old_value, data));
+    else
+      note($sformatf("spectrum word %0d read %h after hresetn met its write of %h, with %0d spectrum accesses since the last hresetn",
+                     address[11:2], value, data, accesses));
+    if (!failed)
+      spectrum_expected[address[11:2]] = value;
+  endtask
+
   task automatic wait_idle_action(int index);
     logic [31:0] status;
     wait_sample(index);
@@ -921,6 +984,10 @@ module salalah_pc_tb;
         16'hF002: wait_idle_action(index);
         16'hF003: ready_hold_action(index, int'(data));
         16'hF004: packet_hold_action(index, int'(data));
+        16'hF005: begin
+          fabric_reset_write_action(position, index, int'(data));
+          position++;
+        end
         default: begin
           wait_sample(index);
           if (address >= 16'h1000) begin
@@ -1028,6 +1095,7 @@ module salalah_pc_tb;
     // packets
     if (packets.in_packet)
       error("a packet was still open at the end");
+    packets.check_order();
     packets.report_missing();
   endtask
 

@@ -5,6 +5,8 @@
 // and samples the bus mid-cycle, so it always knows what the next rising edge
 // will see. A command marked pipelined takes its address phase in the cycle in
 // which the previous transfer completes, and a reset command holds hresetn low.
+// A write with data_reset_cycles set pulls hresetn low in its first data-phase
+// cycle instead of completing, and drives the inverse of its data there.
 module spc_tb_ahb_master (
   input  logic        hclk,
   output logic        hresetn,
@@ -28,6 +30,7 @@ module spc_tb_ahb_master (
   typedef struct {
     bit          reset;
     int          reset_cycles;
+    int          data_reset_cycles;
     bit          pipelined;
     bit          write;
     logic [12:0] address;
@@ -54,6 +57,7 @@ module spc_tb_ahb_master (
   int reset_left;
   int reset_cycles_done;
   bit started;
+  int spectrum_accesses;
 
   // bookkeeping for the top
   logic [2:0] irq_enable;
@@ -80,6 +84,7 @@ module spc_tb_ahb_master (
     reset_left = 0;
     reset_cycles_done = 0;
     started = 0;
+    spectrum_accesses = 0;
     irq_enable = '0;
     irq_enable_age = 0;
     errors = 0;
@@ -110,6 +115,7 @@ module spc_tb_ahb_master (
     command_t command;
     command.reset = 0;
     command.reset_cycles = 0;
+    command.data_reset_cycles = 0;
     command.pipelined = pipelined;
     command.write = write;
     command.address = address;
@@ -124,6 +130,7 @@ module spc_tb_ahb_master (
     command_t command;
     command.reset = 1;
     command.reset_cycles = cycles;
+    command.data_reset_cycles = 0;
     command.pipelined = 0;
     command.write = 0;
     command.address = '0;
@@ -132,6 +139,13 @@ module spc_tb_ahb_master (
     queue.push_back(command);
     issued++;
     return issued - 1;
+  endfunction
+
+  // Its id completes when hresetn rises again, with no response.
+  function automatic int push_reset_write(logic [12:0] address, logic [31:0] wdata, int cycles);
+    int id = push_transfer(1, address, wdata, 3'd2, 0);
+    queue[$].data_reset_cycles = cycles;
+    return id;
   endfunction
 
   // Waits on an event rather than on the count, which Verilator would test at every evaluation.
@@ -177,6 +191,7 @@ module spc_tb_ahb_master (
     bit was_active;
     bit complete_now;
     bit start_now;
+    bit reset_write;
     logic [31:0] random;
     cycle++;
 
@@ -196,9 +211,21 @@ module spc_tb_ahb_master (
         -> transfer_done;
         hresetn = 1;
         started = 1;
+        spectrum_accesses = 0;
         irq_enable = '0;
         irq_enable_age = 0;
       end
+    end
+
+    // hresetn falls just after the address phase of a write
+    reset_write = data_active && data_command.data_reset_cycles > 0 && data_cycles == 0 && reset_left == 0;
+    if (reset_write) begin
+      reset_left = data_command.data_reset_cycles;
+      reset_cycles_done = 0;
+      data_active = 0;
+      result_data[data_id] = '0;
+      result_error[data_id] = 0;
+      hresetn = 0;
     end
 
     // response of the transfer in its data phase
@@ -232,11 +259,16 @@ module spc_tb_ahb_master (
     end
 
     // hwdata is held for the whole data phase
-    hwdata = (was_active && data_command.write) ? data_command.wdata : next_noise();
+    if (reset_write)
+      hwdata = ~data_command.wdata;
+    else
+      hwdata = (was_active && data_command.write) ? data_command.wdata : next_noise();
 
     if (complete_now) begin
       result_data[data_id] = hrdata;
       result_error[data_id] = hresp || !hreadyout;
+      if (data_command.address[12] && data_command.size == 3'd2)
+        spectrum_accesses++;
       if (data_command.write && data_command.address == 13'h014 && data_command.size == 3'd2 && !hresp) begin
         irq_enable = data_command.wdata[2:0];
         irq_enable_age = 0;

@@ -30,11 +30,15 @@ package spc_tb_pkg;
     int packet_length[$];
     bit packet_required[$];
     int packet_received[$];
+    int packet_arrival[$];
     int by_header[logic [63:0]][$];
+    logic [63:0] order_words[$];
+    int order_sequences;
     int required_total;
     int optional_total;
 
     // reception
+    int arrivals;
     bit in_packet;
     bit cut_allowed;
     logic [63:0] received[$];
@@ -64,6 +68,8 @@ package spc_tb_pkg;
     function new();
       required_total = 0;
       optional_total = 0;
+      order_sequences = 0;
+      arrivals = 0;
       in_packet = 0;
       cut_allowed = 0;
       expected_beats = 0;
@@ -124,6 +130,7 @@ package spc_tb_pkg;
         packet_length.push_back(length);
         packet_required.push_back(required);
         packet_received.push_back(0);
+        packet_arrival.push_back(-1);
         for (int beat = 0; beat < length; beat++)
           words.push_back(file_words[index + beat]);
         by_header[header].push_back(packet);
@@ -132,6 +139,27 @@ package spc_tb_pkg;
         else
           optional_total++;
         index += length;
+      end
+      return 1;
+    endfunction
+
+    // Sequences of headers, each closed by a zero word. Every header must name
+    // exactly one required packet. Returns 0 on a malformed file.
+    function bit add_order(logic [63:0] file_words[$], string name);
+      foreach (file_words[index]) begin
+        logic [63:0] header = file_words[index];
+        if (header == 64'h0) begin
+          order_sequences++;
+        end else if (!by_header.exists(header) || by_header[header].size() != 1
+                     || !packet_required[by_header[header][0]]) begin
+          $display("ERROR vectors: %s word %0d (%h) is not the header of one required packet", name, index, header);
+          return 0;
+        end
+        order_words.push_back(header);
+      end
+      if (order_words.size() > 0 && order_words[$] != 64'h0) begin
+        $display("ERROR vectors: %s does not end its last sequence with a zero word", name);
+        return 0;
       end
       return 1;
     endfunction
@@ -175,6 +203,7 @@ package spc_tb_pkg;
       end
       if (found >= 0) begin
         packet_received[found]++;
+        packet_arrival[found] = arrivals++;
         if (packet_required[found])
           received_required++;
         else
@@ -317,6 +346,29 @@ package spc_tb_pkg;
           error("framing", $sformatf("no out_last on the last beat (%s)", describe_header(received[0])));
         in_packet = 0;
         match_packet();
+      end
+    endfunction
+
+    // Within a sequence, each packet must leave after all those listed before it.
+    function void check_order();
+      int latest = -1;
+      foreach (order_words[index]) begin
+        logic [63:0] header = order_words[index];
+        int packet;
+        if (header == 64'h0) begin
+          latest = -1;
+          continue;
+        end
+        packet = by_header[header][0];
+        if (packet_arrival[packet] < 0)
+          error("order", $sformatf("%s never arrived, so its place in the order is unchecked",
+                                   describe_header(header)));
+        else if (latest >= 0 && packet_arrival[packet] < packet_arrival[latest])
+          error("order", $sformatf("%s left as packet %0d, ahead of %s (packet %0d)", describe_header(header),
+                                   packet_arrival[packet], describe_header(words[packet_first_word[latest]]),
+                                   packet_arrival[latest]));
+        else
+          latest = packet;
       end
     endfunction
 

@@ -34,6 +34,7 @@ FABRIC_RESET = 0xF001
 WAIT_IDLE = 0xF002
 HOLD_READY = 0xF003
 HOLD_AFTER_HEADER = 0xF004
+FABRIC_RESET_WRITE = 0xF005
 
 SHORT = 0
 LONG = 1
@@ -216,7 +217,11 @@ class CaseModel:
         self.holds = []
         self.resets = []
         self.idle_checks = []
+        consumed = False
         for number, action in enumerate(self.actions):
+            if consumed:
+                consumed = False
+                continue
             begin = max(SAMPLE_CYCLES * action.sample, thread)
             record = begin // SAMPLE_CYCLES
             address = action.address
@@ -234,6 +239,15 @@ class CaseModel:
             elif address == FABRIC_RESET:
                 end = begin + (action.data * HCLK_PERIOD_PS + CLK_PERIOD_PS - 1) // CLK_PERIOD_PS
                 events.append((record, number, "fabric_reset", action, end // SAMPLE_CYCLES + COPY_SAMPLES))
+            elif address == FABRIC_RESET_WRITE:
+                # The spectrum write after it is its own, and the bench reads the word back.
+                write = self.actions[number + 1] if number + 1 < len(self.actions) else None
+                if write is None or not SPECTRUM_BASE <= write.address < 0x2000:
+                    raise CaseError(f"no spectrum write follows the write under hresetn at sample {action.sample}")
+                consumed = True
+                end = begin + (action.data * HCLK_PERIOD_PS + CLK_PERIOD_PS - 1) // CLK_PERIOD_PS
+                end += 2 * SPECTRUM_WRITE_CYCLES
+                events.append((record, number, "fabric_reset_write", write, end // SAMPLE_CYCLES + COPY_SAMPLES))
             elif address == WAIT_IDLE:
                 if number + 1 < len(self.actions):
                     end = max(begin, SAMPLE_CYCLES * self.actions[number + 1].sample)
@@ -256,6 +270,8 @@ class CaseModel:
     # Lines
 
     def _start_line(self, record):
+        if self.unknown_words:
+            raise CaseError(f"line at sample {record} starts with spectrum words left unknown by hresetn")
         number = 0 if not self.started_since_reset else (self.line_number + 1) & 0xFFFF
         self.line_number = number
         self.started_since_reset = True
@@ -379,6 +395,18 @@ class CaseModel:
         data = action.data
         self.spectrum[word // POINTS, word % POINTS] = (sign_extend(data & 0xFFFF, 16),
                                                         sign_extend(data >> 16 & 0xFFFF, 16))
+        self.unknown_words.discard(word)
+
+    def _fabric_reset_write(self, record, action, window_end):
+        # The word keeps its old value or takes the new one, so no line may use it.
+        if any(begin <= record < end for begin, end in self.windows):
+            raise CaseError(f"write under hresetn at sample {record} while the enable may be changing")
+        if self.in_reset_until >= record or self.copy.enable or not self.idle_known:
+            raise CaseError(f"write under hresetn at sample {record} without an idle core")
+        self.unknown_words.add((action.address >> 2) & 0x3FF)
+        self.fabric.reset()
+        self.syncs.append(window_end)
+        self.windows.append((record, window_end))
 
     def _core_reset(self, record, release):
         if self.line is not None:
@@ -416,6 +444,7 @@ class CaseModel:
         self.spectrum_refused = 0
         self.idle_known = True
         self.absent_run = 0
+        self.unknown_words = set()
         idle_from = None
 
         pending = sorted(events, key=lambda e: (e[0], e[1]))
@@ -448,6 +477,8 @@ class CaseModel:
                     self.fabric.reset()
                     self.syncs.append(argument)
                     self.windows.append((record, argument))
+                elif kind == "fabric_reset_write":
+                    self._fabric_reset_write(record, action, argument)
                 elif kind == "wait_idle":
                     if self.fabric.ctrl:
                         raise CaseError(f"wait for IDLE at sample {record} with ENABLE set")
