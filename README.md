@@ -24,6 +24,18 @@ Run v11 (`make signoff` on a clean checkout of commit 30013dd, `runs/v11.rst`) r
 
 Run v12 (`make signoff` on a clean checkout of commit d3f7220, run v11's flow with the fallback, `runs/v12.rst`) stopped in the ECO on a bug of its clock section (a rejected swap taken back with two library cells, STA-0116); commit 8b535ce fixed it and `make signoff` in the same clone reran the ECO and everything after it on the routed database. The ECO's eight clock swaps took the extracted `clk` spread from 61.2 to 45.7 ps at SS, and **the project's clock-tree check passes for the first time: 45.7 ps at SS and 36.8 ps at FF against the 50 ps target**. Every own check passes (utilization 55.0%, SLVT 25.6%, the one-cycle register-file read, the nine-cycle loop, the scan shift through all eight chains), and sign-off passes 26 checks, among them `clocks` (clock-pin slew 55.9 ps at TT, 0 of 7,379 pins over 60), setup (+15.0 ps at SS), `electrical`, `ir` (VDD 2.23%, VSS 1.64%) and `rtl`. It **fails** `slack` on hold at FF by 5.84 ps on one scan hop, `u_engine/slot_data_6[63]` to `u_scheduler/long_lp_q[3]/SI` (and a second endpoint by 0.04 ps), which the ECO, swapping only threshold voltages, could not mend, its launch flop already RVT; and `rebuilt`, since the committed views are release 1.1's. Run v12 is therefore not released. Detailed routing took 4 hours 16 minutes, its last four passes on a crowded spot of leaf pads in the register file. **The flow on main is run v12's (commit 8b535ce).** Release 1.1's flow is that of commit 4aff5dd, and release 1.1 and its views stay the block's release.
 
+## RTL mends after run v12
+
+Three defects at the ports were mended in one change of the RTL (commit 535b460), each with a case of the top-level testbench that fails on the RTL before it and passes after it (commit c60a551):
+
+| Defect | Mend | Testbench run |
+|---|---|---|
+| A short block could start inside the 32-sample hold-back, between the push of a ready point's job and the batch's arrival in the scheduler (60 to 80 cycles), and at a line's end, where the distance read 511 while the waiting batch was still on its way | `spc_line_control` holds `next_ready_distance` at 0 from that push, or from an end that releases a waiting batch, until the batch is queued | `test=cut` (block order) |
+| A new long batch replaced what was left of the one before, so at a line's end up to 8 queued blocks were dropped with no ring write to their slots | `spc_scheduler` holds two long batches, the older first, each dropped only by a ring write to its own slots | `test=overrun` |
+| A fabric reset in the first data-phase cycle of a spectrum write stored that cycle's bus data | `spc_fabric_regs` starts no spectrum access, answer, abort or configuration copy in a cycle with `hresetn` low | `test=fabric_reset` |
+
+The RTL grows from 76,851 to 77,160 cells at synthesis (run v13). Run v13 lays the block out from this RTL, with the ECO's new hold buffers.
+
 Figures name the run that made them (`runs/runs.rst`). "v9 release" is that release run (its figures equal those of the sign-off run inside `make signoff`), "v9" the flow's own reports of the run, and "own checks" the project's scripts on its final database, all in `runs/v9.rst`.
 
 | Target (requirements) | Measured | Run | State |
@@ -55,7 +67,7 @@ Figures name the run that made them (`runs/runs.rst`). "v9 release" is that rele
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 9b7195b (stage A of the multipliers selects after its adders). Later RTL changes had a reason from a report: the reset of the registers that load only constants (commit 92c2f3d, from sign-off's `rtl` report, `runs/rtl_compare.rst`) and the drain's write ports split by queue parity (commit 36373df, from the slew reports, `runs/regfile_drain_parity.rst`). The outline that 54% utilization at 2:1 gives for the synthesised RTL at freeze, 10,021 um2 of cells (every flop counted as its scan flop) and 14,694 um2 of macros, is a die of 309.96 x 154.98 um (48,038 um2) with a core of 305.64 x 150.66 um (46,048 um2), as the floorplan script of run v3 derived it; the specification's limits hold it to at most 48,100 um2.
+The RTL is frozen at commit 9b7195b (stage A of the multipliers selects after its adders). Later RTL changes had a reason from a report or a failing test: the reset of the registers that load only constants (commit 92c2f3d, from sign-off's `rtl` report, `runs/rtl_compare.rst`), the drain's write ports split by queue parity (commit 36373df, from the slew reports, `runs/regfile_drain_parity.rst`), and three mends at the ports (commit 535b460, each from a directed simulation at the ports that failed, and each with a testbench case that fails on the RTL before it, commit c60a551; section RTL mends after run v12). The outline that 54% utilization at 2:1 gives for the synthesised RTL at freeze, 10,021 um2 of cells (every flop counted as its scan flop) and 14,694 um2 of macros, is a die of 309.96 x 154.98 um (48,038 um2) with a core of 305.64 x 150.66 um (46,048 um2), as the floorplan script of run v3 derived it; the specification's limits hold it to at most 48,100 um2.
 
 ## Departures from the requirements
 
@@ -74,14 +86,15 @@ The register file does not give every bit six write sources and six 32-way read 
 - In runs v11 and v12 the flow's setup repair ended at -18.8 ps after the tree and -22.7 ps after global routing on `u_engine/u_datapath_gate/u_icg/SE`, a clock gate's test enable on `scan_en` (run v10: +0.026 ps after global routing), and run v12's ECO read -40.25 ps there on extracted parasitics. Sign-off holds `scan_en`, so it does not time that path; why it got worse in run v11 (the later insertion delay, 484 ps at global routing against run v10's 446, is a likely cause) was not traced.
 - The fallback after a congested incremental route (commit f0c31eb) routes every net again after the leaf padding, so the route that detailed routing follows is not the one that the padding balanced; in trial v11b a scratch reading put the spread at 57.8 ps at SS where the padding's last line read 38.0 ps (`runs/v11.rst`), and run v12's extraction read 61.2 ps before the ECO's clock swaps took it to 45.7 ps.
 - The power and IR checks take the typical corner, which is sign-off's default. `make leakage` gives the slow corner's leakage as an estimate (2.57 mW at SS against 1.29 mW at TT, v9), since the SRAMs' Liberty is typical only.
-- Two mutants survive (28 of 30 caught), both shown by reasoning to change no port behaviour: `waiting_maximum` cleared on accept, and the reset term of a working SRAM's read enable (`runs/first_function_runs.rst`).
+- Two mutants survive in the release (28 of 30 caught), both shown by reasoning to change no port behaviour: `waiting_maximum` cleared on accept, and the reset term of a working SRAM's read enable (`runs/first_function_runs.rst`). On the RTL of commit 535b460 a third survives (27 of 30 caught, 2 set aside, 20 of 20 in control logic): `wr_slot[0]` stuck at 1 in the `slot <= 3'd2` term of the scheduler's second long queue (`later_hit`), so that a write to slot 2 no longer drops a parity-0 batch waiting there. By reasoning from the overlap-save rules it cannot show at the ports, since every hop writes its chunk 0 slot first and slot 0 therefore drops such a batch before slot 2 is written; this is an argument, not a proof, and sign-off's prover left the mutant undecided.
 - The transform passes and the spectrum multiply can never overflow 16 bits, so their saturation logic never acts and the saturation case exercises only the output conversion and the downconverter.
 - The four-state reset simulation passes and fails when the core reset never asserts, but Icarus takes the else branch of an unknown condition, so a lost reset on a flop whose next value is known anyway goes unseen.
 - The own checks have limits of their own (`runs/own_checks.rst`): the register-file check covers the engine's read ports and not the drain's, and the scan simulation is zero-delay and two-state.
 - The overrun case checks the abort of an active first stage only as a second step of DROPPED_BLOCKS, since the model does not predict the abort word by word.
 - A rejected copy (H or Lp out of range) also leaves ENABLE unchanged, and DROPPED_SAMPLES counts samples that arrive while the core is disabled; both are specified in `doc/interface.rst`.
 - The hand-off GDS has empty SRAM cells, since the kit's fakeram macros ship no layout, and both timing models use the SRAMs' typical-only timing, without the SDC's derates.
-- The ECO only swaps cells for twins of another threshold voltage. An ECO that inserted buffers and routed them incrementally (run v5) met 915,452 router violations in its first pass, and its cause was not found, so a miss that needs a new cell goes back to the flow.
+- The ECO adds hold buffers, and routes their nets again, only where its threshold-voltage swaps leave an endpoint under its 5 ps hold margin at FF (commit 620016f, `flow/scripts/eco_hold_buffers.tcl`). Before run v13 it was tried only on the platform's small gcd design, where it routed clean once the extraction ran in a session of its own; with the extraction in the same session, as in run v5's attempt (915,452 router violations), the router's first pass met 5,733 violations on gcd, because extraction drops the router's patch wires.
+- The fabric reset still clears the spectrum request toggle, so that both sides of the handshake start from a known value at power-up (the core's acknowledge follows the request while it settles). A reset with the toggle at 1 therefore sends one request, which carries the stored payload: a read once the last access was answered, or the access still open, which the core then performs again with its own data. Holding the toggle through the reset would leave both sides unknown after power-up in the four-state simulation.
 - At 54% utilization the standard cells fill about a third of the free core area, and the placer keeps them near the macros and pins of their data flow, so the south-east and north-west corners of the core stay nearly empty (the Salalah-PC specification, section Placement regions).
 
 ## Repository
