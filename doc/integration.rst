@@ -572,6 +572,15 @@ Known limitations
   Flat timing of the SoC may read a block's internal hold a few ps worse
   than the block's own sign-off, so the SoC's flat hold timing should
   include the paths inside the block.
+* Release 1.1's RTL has three defects at the ports that later RTL mends
+  (README, section RTL mends after run v12). A short block can start up to
+  80 cycles after a long batch's ready point, or at a line's end, and then
+  goes ahead of that batch. Queued long blocks are dropped, and
+  DROPPED_BLOCKS and OVERRUN raised, when the line's last batch becomes
+  ready at its end while the batch before still waits, so step 2 of the
+  firmware sequence can lose up to 8 blocks. A fabric reset in the first
+  data-phase cycle of a spectrum write can store the bus data of that cycle
+  in the word.
 * The SRAMs are the kit's fakeram macros. Their timing is typical only, which
   makes both models estimates, and their layout is empty, so the GDS has
   empty SRAM cells and the SoC's DRC and LVS cannot cover them.
