@@ -49,6 +49,10 @@ proc endpoint_hold_slack {endpoint} {
 
 set inserted 0
 foreach endpoint [hold_endpoints $hold_margin] {
+  if {[llength [get_pins -quiet $endpoint]] == 0} {
+    puts "ECO hold buffer: $endpoint is a port, left as it is"
+    continue
+  }
   set iterm [sta::sta_to_db_pin [get_pins $endpoint]]
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
