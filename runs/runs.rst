@@ -235,6 +235,18 @@ until a stage reports them. Area is the standard-cell area after the stage
      - 0 router violations after 9 passes
      - 10,639 (sign-off)
      - `Run v12 <v12.rst>`_
+   * - v13
+     - 535b460, the three mends at the ports (flow of run v12; clone brought
+       to c60a551, with the ECO's hold buffers, during the tree stage)
+     - detailed routing, stopped in its second pass: the machine runs the
+       flow about 2.1 times slower than run v12's
+     - -6.7 after global routing on a clock gate's ``scan_en`` input
+     -
+     - 1,778 hold buffers at the tree and 189 at global routing
+     - 0 after the full route that followed the first padding round
+     - 21,984 after the first pass, 6,762 at 90% of the second
+     -
+     - `Run v13 <v13.rst>`_
 
 Function runs (bench, coverage, mutants) are recorded in
 `First sign-off runs of the testbench, coverage and mutants
@@ -253,7 +265,8 @@ new machine of run v11, while that run's synthesis and placement ran
 beside it, and in 25 minutes at commit 4e10a3f with nothing beside it,
 run v11's records in place, and in 11 minutes (666 s) at commit d3f7220 on
 the machine of run v12, while that run's clock tree and global routing ran
-beside it: the
+beside it, and in 23 minutes at commit c60a551 on the slower machine of run
+v13, while that run's global routing ran beside it: the
 model's checks, the cases unchanged, the documents, the reset check, lock,
 design, bench, coverage and mutants, the flow through global placement with
 its checks, the early sign-off run and the floorplan and scan check.
