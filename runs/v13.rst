@@ -72,3 +72,26 @@ commit 535b460 has no routed layout and no sign-off result.
 
 Not run: the ECO, the final database and GDS, the views, sign-off and the
 own checks.
+
+Where the router's violations lie
+---------------------------------
+
+After the run was stopped, the detailed router ran again on run v13's
+global-routing database (variant v13d, 14 threads, ending after two
+passes) to get its violation report. It repeated the first pass exactly
+(21,984 violations), and after the second, at 11:27, 2,935 were left.
+Binned in 10 um tiles (the cell positions are from the same database)::
+
+    50% of violations in 19 of 205 tiles
+    80% of violations in 76 of 205 tiles
+    involving register-file nets 1440, clock nets 356, supply 439, leaf pads 45
+    tile x 90-100 y 100-110: 154  (util 59%, 13 clock cells, 17 pads)
+    tile x 90-100 y 110-120: 151  (util 65%, 41 clock cells, 4 pads)
+    tile x 110-120 y 120-130: 148 (util 55%, 45 clock cells, 23 pads)
+
+Every one of the 18 worst tiles lies in the register file, at x 70 to 130
+um and y 90 to 140 um. Tiles with six or more leaf pads average 21.2
+violations, and tiles with none average 2.3. The spot where run v12's last
+passes worked (x 119 to 121, y 118 to 129 um) is among them. What the
+router does there, and whether spreading the register file's clock cells
+and pads would shorten its passes, was not tried.
