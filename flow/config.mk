@@ -63,7 +63,16 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 # 0.62 (run v3) the logic packed into the middle of the core, left its
 # north-west and south-east corners empty, and detailed routing met 31,012
 # violations on M2 and M3 in its first pass. 0.56 spreads it over the core.
-export PLACE_DENSITY = 0.56
+# In run v13 the cells took 36.5% of the free area (GPL-0019), yet the
+# register file's 10 um tiles held 55 to 68% after the tree and the hold
+# repair, among up to 45 clock cells each; after two passes of detailed
+# routing all 18 tiles with the most violations lay there, with the register
+# file's data nets and its entries' gated clocks on M2 to M5, and in run v12
+# the router's last four passes (104 minutes) worked on one spot there. 0.48
+# leaves the placer more room for those nets; it also widens the register
+# file's gap between the working SRAMs, which flow/scripts/macros.tcl sizes
+# at this density.
+export PLACE_DENSITY = 0.48
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl

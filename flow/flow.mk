@@ -1,6 +1,6 @@
 # Implementation flow, OpenROAD-flow-scripts on ASAP7
 
-FLOW_VARIANT ?= v13
+FLOW_VARIANT ?= v14
 DESIGN_JSON ?= design.json
 FLOW_WORK := build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/salalah_pc/$(FLOW_VARIANT)

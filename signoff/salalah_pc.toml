@@ -5,7 +5,7 @@ patience = 4
 
 # The flow variant to judge: -D variant=NAME
 [vars]
-variant = "v13"
+variant = "v14"
 
 [files]
 synth = "build/flow/results/asap7/salalah_pc/$variant/1_2_yosys.v"
