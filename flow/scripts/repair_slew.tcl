@@ -29,6 +29,21 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction==output"] {
   }
 }
 
+# An input port held constant is no cell pin, and the flow buffers no such
+# port (buffer_ports skips inputs under case analysis), so its net is taken
+# here too. In run v14's placement test_mode's net ran some 220 um from its
+# pin on the south edge to the reset synchroniser near the north edge, and
+# its two loads read 376 ps against 320 before global routing.
+foreach port [all_inputs] {
+  set pin [sta::get_port_pin $port]
+  if {[sta::pin_sim_logic_value $pin] ni {0 1} || [sta::is_clock $pin]} continue
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "input port [get_full_name $port] has no net in the database"
+  }
+  lappend constant_nets [get_nets [[$bterm getNet] getName]]
+}
+
 set cell_count [llength [get_cells *]]
 foreach net $constant_nets {
   rsz::repair_net_cmd $net 0 $slew_margin 0
