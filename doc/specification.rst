@@ -1418,14 +1418,19 @@ After placement the south-east and north-west corners of the core stay nearly
 empty. This follows from the utilization and does not mean that the core is
 crowded. At 54% with the macros counted, the standard cells fill only about a
 third of the core area that the macros leave free. Global placement spreads
-them only until no region is denser than its target of 0.56, so they cover
-about 56% of the free area (9,899 / 0.56 = 17,700 um\ :sup:`2`), and it keeps
-each unit near the macros and pins of its data flow. What stays empty lies where no data
-flow passes: east of the spectrum store and south of the multipliers, and north
-of the downconverter and west of the register file. In 10 um bins,
-7,282 um\ :sup:`2` of the free area holds less than 5% cells, most of it in
-these two corners. The figures are from run v5's database after global
-placement (``3_3_place_gp``).
+them only until no region is denser than its target, so at the target of 0.56
+of runs v3 to v13 they covered about 56% of the free area (run v5:
+9,899 / 0.56 = 17,700 um\ :sup:`2`), and it keeps each unit near the macros
+and pins of its data flow. What stays empty lies where no data flow passes:
+east of the spectrum store and south of the multipliers, and north of the
+downconverter and west of the register file. In 10 um bins,
+7,282 um\ :sup:`2` of the free area held less than 5% cells in run v5, most
+of it in these two corners. The figures and the table below are from run
+v5's database after global placement (``3_3_place_gp``). From run v14 the
+target is 0.48, which gives the register file's nets more room (the run record "Run v14",
+section Why the density); there the cells (10,079 um\ :sup:`2` with the taps) cover about
+21,000 um\ :sup:`2`, and 4,741 um\ :sup:`2` of the free area holds less
+than 5% cells, by the macros' halos as the keep-outs.
 
 .. list-table::
    :header-rows: 1
