@@ -89,6 +89,11 @@ if {$step eq "apply"} {
   }
 
   filler_placement $::env(FILL_CELLS)
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+  exit
+}
+
 # Constraints as after the tree
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
