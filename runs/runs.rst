@@ -247,6 +247,20 @@ until a stage reports them. Area is the standard-cell area after the stage
      - 21,984 after the first pass, 6,762 at 90% of the second
      -
      - `Run v13 <v13.rst>`_
+   * - v14
+     - 535b460, the three mends at the ports (flow of run v13 at a placement
+       density of 0.48; clone brought to dbf9d50, the slew repair of
+       constant input ports, before global routing)
+     - the ECO (the final database and sign-off were running when this row
+       was written)
+     - +0.04 after global routing
+     - 0 after global routing
+     - 502 hold buffers at the tree and 118 at global routing; the ECO
+       swapped 3 cells to RVT for hold
+     - 0, no incremental route congested
+     - 0 router violations after 7 passes
+     -
+     - `Run v14 <v14.rst>`_
 
 Function runs (bench, coverage, mutants) are recorded in
 `First sign-off runs of the testbench, coverage and mutants

@@ -105,6 +105,47 @@ Detailed routing started at 13:58 on twelve threads::
        2       65.5           2,314             over 73, 2,935 (the diagnostic route v13d)
        3       48.3           1,527
        4       30.7              52
+       5       34.0               5
+       6        1.3               5
+       7       12.3               0
 
-Run v12, on its faster machine, left 1,873 violations after its third pass
-and 168 after its fourth.
+Detailed routing took 3 hours 56 minutes (DRT-0267; 4 hours 2 minutes for
+the stage), from 13:58 to 18:00, 35.3 GB at its peak, and ended with 0
+violations, 565,734 um of wire and 825,097 vias. Run v12 took 4 hours 16
+minutes on a machine 2.1 times faster; it left 1,873 violations after its
+third pass, 168 after its fourth and 53 after its fifth, and took 28.6,
+18.3, 8.0 and about 49 minutes more for the last 12. Run v14's fifth pass
+used 43 minutes of processor time in its 34, so most of it ran on one
+thread, on one spot, which was not read.
+
+The ECO, stopped
+----------------
+
+The ECO stage stopped at once, on its swap session::
+
+    [ERROR STA-0341] incomplete command at end of file.
+
+Commit 620016f, which added the ECO's hold buffers, had dropped the end of
+the apply step (``check_placement``, writing ``5_3_fillcell.odb``, ``exit``
+and the block's closing brace), so ``flow/scripts/eco.tcl`` no longer
+parsed. Its trial on the platform's gcd design had exercised the hold
+buffers' script and not the committed ECO script as a whole. Commit f834439
+puts the lines back; the clone was brought to it at 18:06 and ``make
+signoff`` started again, and the stage stamps sent it straight to the ECO
+on the routed database. Its lines (flow SDC, extracted parasitics at both
+corners; slacks in ps)::
+
+    ECO before: 0 slew, 0 capacitance violations
+    ECO clock spread before: 50.6 ps at SS, 30.9 ps at FF, excess 107.1 ps
+    ECO clock spread after 1 swaps: 45.6 ps at SS, 30.8 ps at FF, excess 0.0 ps
+    ECO hold round 1: 3 endpoints under 5 ps at FF
+    ECO hold endpoints left under 5 ps at FF: 0
+    ECO setup endpoints left under 2 ps at SS: 0
+    ECO cells swapped: 4
+
+The swaps left no endpoint under the hold margin, so the hold buffers of
+``flow/scripts/eco_hold_buffers.tcl`` had nothing to do and have still not
+run on the block. The worst setup slack before the swaps read -4.17 ps
+(the ECO's setup section leaves paths from the scan ports aside, which
+sign-off holds); the worst hold slack at FF went from +3.91 to +5.92 ps.
+The final stage and sign-off were running when this record was written.

@@ -22,7 +22,7 @@ Run v11 (`make signoff` on a clean checkout of commit 30013dd, `runs/v11.rst`) r
 
 ## Run v12, after release 1.1 (not released)
 
-Run v12 (`make signoff` on a clean checkout of commit d3f7220, run v11's flow with the fallback, `runs/v12.rst`) stopped in the ECO on a bug of its clock section (a rejected swap taken back with two library cells, STA-0116); commit 8b535ce fixed it and `make signoff` in the same clone reran the ECO and everything after it on the routed database. The ECO's eight clock swaps took the extracted `clk` spread from 61.2 to 45.7 ps at SS, and **the project's clock-tree check passes for the first time: 45.7 ps at SS and 36.8 ps at FF against the 50 ps target**. Every own check passes (utilization 55.0%, SLVT 25.6%, the one-cycle register-file read, the nine-cycle loop, the scan shift through all eight chains), and sign-off passes 26 checks, among them `clocks` (clock-pin slew 55.9 ps at TT, 0 of 7,379 pins over 60), setup (+15.0 ps at SS), `electrical`, `ir` (VDD 2.23%, VSS 1.64%) and `rtl`. It **fails** `slack` on hold at FF by 5.84 ps on one scan hop, `u_engine/slot_data_6[63]` to `u_scheduler/long_lp_q[3]/SI` (and a second endpoint by 0.04 ps), which the ECO, swapping only threshold voltages, could not mend, its launch flop already RVT; and `rebuilt`, since the committed views are release 1.1's. Run v12 is therefore not released. Detailed routing took 4 hours 16 minutes, its last four passes on a crowded spot of leaf pads in the register file. The flow on main is run v12's (commit 8b535ce) with the ECO's hold buffers (commits 620016f and 528410c), which no run of the block has used yet. Release 1.1's flow is that of commit 4aff5dd, and release 1.1 and its views stay the block's release.
+Run v12 (`make signoff` on a clean checkout of commit d3f7220, run v11's flow with the fallback, `runs/v12.rst`) stopped in the ECO on a bug of its clock section (a rejected swap taken back with two library cells, STA-0116); commit 8b535ce fixed it and `make signoff` in the same clone reran the ECO and everything after it on the routed database. The ECO's eight clock swaps took the extracted `clk` spread from 61.2 to 45.7 ps at SS, and **the project's clock-tree check passes for the first time: 45.7 ps at SS and 36.8 ps at FF against the 50 ps target**. Every own check passes (utilization 55.0%, SLVT 25.6%, the one-cycle register-file read, the nine-cycle loop, the scan shift through all eight chains), and sign-off passes 26 checks, among them `clocks` (clock-pin slew 55.9 ps at TT, 0 of 7,379 pins over 60), setup (+15.0 ps at SS), `electrical`, `ir` (VDD 2.23%, VSS 1.64%) and `rtl`. It **fails** `slack` on hold at FF by 5.84 ps on one scan hop, `u_engine/slot_data_6[63]` to `u_scheduler/long_lp_q[3]/SI` (and a second endpoint by 0.04 ps), which the ECO, swapping only threshold voltages, could not mend, its launch flop already RVT; and `rebuilt`, since the committed views are release 1.1's. Run v12 is therefore not released. Detailed routing took 4 hours 16 minutes, its last four passes on a crowded spot of leaf pads in the register file. The flow on main is run v12's (commit 8b535ce) with the ECO's hold buffers (commits 620016f and 528410c), which run v14's ECO did not need, a placement density of 0.48 in place of 0.56 (commit 8e1dda3) and the slew repair of input ports held constant (commit dbf9d50) and the ECO script's restored end (commit f834439), all from run v14. Release 1.1's flow is that of commit 4aff5dd, and release 1.1 and its views stay the block's release.
 
 ## RTL mends after run v12
 
@@ -34,7 +34,7 @@ Three defects at the ports were mended in one change of the RTL (commit 535b460)
 | A new long batch replaced what was left of the one before, so at a line's end up to 8 queued blocks were dropped with no ring write to their slots | `spc_scheduler` holds two long batches, the older first, each dropped only by a ring write to its own slots | `test=overrun` |
 | A fabric reset in the first data-phase cycle of a spectrum write stored that cycle's bus data | `spc_fabric_regs` starts no spectrum access, answer, abort or configuration copy in a cycle with `hresetn` low | `test=fabric_reset` |
 
-The RTL grows from 76,851 to 77,160 cells at synthesis (run v13). **This RTL is not yet laid out or signed off.** Run v13 (`make signoff` on a clean checkout of commit 535b460, main's flow, `runs/v13.rst`) repeated run v12's path through global routing (GRT-0116 in the first padding round, the full route without overflow, 0 pins over slew or capacitance), but it ran on a machine about 2.1 times slower than run v12's: the router's first pass took 51 minutes against 23.7 for nearly the same 21,984 violations, and the second pass stood at 90% after 73 minutes. At that rate detailed routing alone would have taken about 9 hours, longer than the session, so the run was stopped during the second pass. The ECO, sign-off and the own checks did not run, and the ECO's hold buffers have been tried only on the platform's gcd design. Release 1.1 (run v9) stays the block's release, with the three defects listed in the integration notes.
+The RTL grows from 76,851 to 77,160 cells at synthesis (run v13). **This RTL is not yet laid out or signed off.** Run v13 (`make signoff` on a clean checkout of commit 535b460, main's flow, `runs/v13.rst`) repeated run v12's path through global routing (GRT-0116 in the first padding round, the full route without overflow, 0 pins over slew or capacitance), but it ran on a machine about 2.1 times slower than run v12's: the router's first pass took 51 minutes against 23.7 for nearly the same 21,984 violations, and the second pass stood at 90% after 73 minutes. At that rate detailed routing alone would have taken about 9 hours, longer than the session, so the run was stopped during the second pass. The ECO, sign-off and the own checks did not run, and the ECO's hold buffers have been tried only on the platform's gcd design. Run v14 (`make signoff` on a clean checkout of commit 8e1dda3, `runs/v14.rst`) places the cells at a density of 0.48 in place of 0.56: in run v13 they took 36.5% of the free area, yet the register file's tiles held 55 to 74% of cell area and every one of the router's worst tiles. Its global routing first stopped on a slew miss on `test_mode`'s net, which the wider placement made 220 um long and which no repair buffered, since it is held constant; commit dbf9d50 buffers such nets, and global routing then ended with no overflow, 0 pins over slew or capacitance, setup met (+0.04 ps) and hold at its 10 ps margin. Detailed routing then converged faster on the same machine and ended with 0 violations after 7 passes in 3 hours 56 minutes (run v12: 9 passes, 4 hours 16 minutes on a machine 2.1 times faster); after its first five it left 21,263, 2,314, 1,527, 52 and 5 (run v12: 22,139, 2,967, 1,873, 168 and 53). The ECO then stopped at once on a syntax error that commit 620016f had left in `flow/scripts/eco.tcl` (the apply step's end and closing brace were lost); commit f834439 restores them, and the ECO on the routed database read the `clk` spread at 50.6 ps at SS and 30.9 ps at FF before its swaps and 45.6 and 30.8 ps after one clock swap, and needed 3 hold swaps and no hold buffer. **At the time of this commit the run is in its ECO report, final and sign-off stages; sign-off and the own checks have not yet given a result on this RTL, so it is not signed off.** Release 1.1 (run v9) stays the block's release, with the three defects listed in the integration notes.
 
 Figures name the run that made them (`runs/runs.rst`). "v9 release" is that release run (its figures equal those of the sign-off run inside `make signoff`), "v9" the flow's own reports of the run, and "own checks" the project's scripts on its final database, all in `runs/v9.rst`.
 
@@ -78,7 +78,7 @@ The register file does not give every bit six write sources and six 32-way read 
 - The `clk` spread misses the specification's 50 ps target in the release: 113.9 ps at SS and 90.6 ps at FF in run v9 (`make own-checks` fails on it), and 55.7 ps at SS and 55.2 ps at FF in run v10, which is not released. Run v12, the fourth attempt, meets it (45.7 ps at SS, 36.8 ps at FF, `make own-checks` passes), but is not released, since sign-off's hold at FF fails on it (next item). Three attempts before it did not close it: run v8's padding to the target (54.9 ps), run v9's mend of leaves across macros (113.9 ps, an inner net of the tree then ran across both working SRAMs) and run v10's split clock gates, mended tree nets and padding on global-routing parasitics (55.7 ps). In run v10 the 15 latest of the tree's 498 leaves are all gated leaves of the register file (411 to 421 ps at SS against 365 to 410 ps for the rest), each behind an `ICGx1` clock gate, and extraction put the spread 16 to 19 ps above the global-routing figure that the padding aimed at (it allowed 12). The fourth, run v11's flow (wide leaves halved, clock-tree swaps in the ECO on the extracted tree), read 57.8 ps at SS and 41.0 ps at FF at global routing (`runs/v11.rst`); in run v12 the extracted spread was 61.2 ps at SS before the ECO, and eight clock swaps took it to 45.7 ps (`runs/v12.rst`). On copies of run v10's routed database the swaps took 55.7 to 42.2 ps at SS and 48.5 to 42.5 ps at FF with 3 swaps (the ECO's own lines, `runs/clock_tree_v11.rst`). Not tried: a stronger clock gate on the register file's entries. Sign-off's setup, hold and port-skew checks pass on run v9's, run v10's and run v12's arrivals, hold at FF aside in run v12.
 - Run v12 misses hold at FF by 5.84 ps at sign-off, in both modes, on the scan hop `u_engine/slot_data_6[63]` to `u_scheduler/long_lp_q[3]/SI` (-13.89 ps on the extracted route before the ECO), and by 0.04 ps on a second endpoint. Global routing's hold repair aimed at a 10 ps margin; extraction read this hop about 24 ps worse, and the ECO, which swaps only threshold voltages, had no slower twin left on the path once its launch flop went to RVT. The next step is a hold buffer on such a hop in the ECO, with incremental routing, which run v5's attempt did not route (`runs/v12.rst`).
 - Hold at FF has +2.4 ps at sign-off in release 1.1 (run v8: +5.0 ps; run v10: +5.2 ps), on working SRAM 0's write data, and run v9's ECO report read -0.43 ps on the scan-in hop `scan_in[1]` to `u_ddc/long_word[23]/SI`, where sign-off, which takes the port budget from a reference register of its own, reads +3.2 ps. Flat timing at the SoC may read a block's internal hold a few ps worse than the block alone.
-- Detailed routing takes long, and on a machine like run v13's longer than a session: its first pass took 51 minutes and its second more than 73, where run v12's took 23.7 and 43. It took 4 hours 16 minutes in run v12, whose sixth to ninth passes (about 104 minutes) worked on one spot of the register file at x 119 to 121 um, y 118 to 129 um, where leaf pads of the tree stage and of the padding after global routing crowd the gcells that global routing's incremental route had left over by one track; 1 hour 50 minutes in run v9, its last five passes on one spot west of working SRAM 0, and 2 hours 28 minutes in run v10, whose second and third passes took 27 and 25 minutes each; where run v10's violations lay was not read.
+- Detailed routing takes long, and on a machine like run v13's it came near a session's length: there run v13's first pass took 51 minutes and its second more than 73, where run v12's took 23.7 and 43. Run v14, at a placement density of 0.48 on the same machine, took 3 hours 56 minutes: 43, 66, 48, 31, 34, 1 and 12 minutes for its seven passes (`runs/v14.rst`); its fifth pass ran on about one thread for most of its 34 minutes, on one spot, which was not read. The register file's 28 clock gates still stand together with 32 BUFx24 tree buffers in one 10 um tile (61 clock cells, 68% of cell area), and a tile beside working SRAM 0's pins holds 42 clock cells; neither was changed. It took 4 hours 16 minutes in run v12, whose sixth to ninth passes (about 104 minutes) worked on one spot of the register file at x 119 to 121 um, y 118 to 129 um, where leaf pads of the tree stage and of the padding after global routing crowd the gcells that global routing's incremental route had left over by one track; 1 hour 50 minutes in run v9, its last five passes on one spot west of working SRAM 0, and 2 hours 28 minutes in run v10, whose second and third passes took 27 and 25 minutes each; where run v10's violations lay was not read.
 - Hold repair after the tree adds many buffers: 1,696 in run v9 and 1,778 in run v10 (v8: 1,281; v6: 195). On run v10's tree (trial x10e), of the 1,158 whose chain first reaches a logic gate, a sample of one in four ends two times in three at an SRAM input, mostly write data, whose view asks 50 ps of hold at every pin; the third that ends at a flop's `D` was not traced (`runs/clock_tree_v10.rst`).
 - `make check-views` fails on release 1.1's views (run v9): both timing models give the scan outputs' clock-to-output 2.1 to 7.7 ps early (1.6 to 8.5 ps in run v8), because the wire from each chain's last buffer, 22 to 148 um from its south pin, has a resistance that a Liberty table indexed by the SoC's load cannot hold. Every other arc agrees with the database within 1 ps or 0.5% (`doc/integration.rst`, section Timing models). Run v10's flow moved each output port's buffer to its pin, and `make check-views` passed on its database and views (scan outputs within 0.60 ps); that change waits with run v10's others, and those views are not released.
 - The `rtl` check proves 24,117 of 24,119 compare points; `u_scheduler.blocks_dropped[1]` and `[2]` rest on its random runs (64 of 20,000 cycles), which show no difference. Why the proof leaves those two bits undecided was not traced.
@@ -93,7 +93,7 @@ The register file does not give every bit six write sources and six 32-way read 
 - The overrun case checks the abort of an active first stage only as a second step of DROPPED_BLOCKS, since the model does not predict the abort word by word.
 - A rejected copy (H or Lp out of range) also leaves ENABLE unchanged, and DROPPED_SAMPLES counts samples that arrive while the core is disabled; both are specified in `doc/interface.rst`.
 - The hand-off GDS has empty SRAM cells, since the kit's fakeram macros ship no layout, and both timing models use the SRAMs' typical-only timing, without the SDC's derates.
-- The ECO adds hold buffers, and routes their nets again, only where its threshold-voltage swaps leave an endpoint under its 5 ps hold margin at FF (commit 620016f, `flow/scripts/eco_hold_buffers.tcl`). Before run v13 it was tried only on the platform's small gcd design, where it routed clean once the extraction ran in a session of its own; with the extraction in the same session, as in run v5's attempt (915,452 router violations), the router's first pass met 5,733 violations on gcd, because extraction drops the router's patch wires.
+- The ECO adds hold buffers, and routes their nets again, only where its threshold-voltage swaps leave an endpoint under its 5 ps hold margin at FF (commit 620016f, `flow/scripts/eco_hold_buffers.tcl`). Before run v13 it was tried only on the platform's small gcd design, where it routed clean once the extraction ran in a session of its own; with the extraction in the same session, as in run v5's attempt (915,452 router violations), the router's first pass met 5,733 violations on gcd, because extraction drops the router's patch wires. In run v14 the swaps left no endpoint under the margin, so the hold buffers did not run on the block there either.
 - The fabric reset still clears the spectrum request toggle, so that both sides of the handshake start from a known value at power-up (the core's acknowledge follows the request while it settles). A reset with the toggle at 1 therefore sends one request, which carries the stored payload: a read once the last access was answered, or the access still open, which the core then performs again with its own data. Holding the toggle through the reset would leave both sides unknown after power-up in the four-state simulation.
 - At 54% utilization the standard cells fill about a third of the free core area, and the placer keeps them near the macros and pins of their data flow, so the south-east and north-west corners of the core stay nearly empty (the Salalah-PC specification, section Placement regions).
 
