@@ -10,10 +10,14 @@ flat ASAP7 hard macro (``salalah_pc``), closed at 1.0 GHz at SS (0.63 V,
 registers is given in the Salalah-PC interface document, and the design
 behind them in the Salalah-PC specification.
 
-This is release 1.1 of the block (README, section Release 1.1). Its release run gives ``SIGNOFF PASS``, with nothing pending; the
-project's own clock-tree check fails on the ``clk`` spread (Known limitations). The
-figures below come from run v9, the release run, unless a table names
-another run.
+This is release 1.2 of the block, laid out in run v14 (README, section
+Release 1.2). It replaces release 1.1, and its RTL carries three mends at the
+ports (README, section RTL mends after run v12). Sign-off of run v14 passed
+every check that applies except ``rebuilt``, which compared the views of
+release 1.1 that were committed at the time, and the release run, with run
+v14's views committed, gives ``SIGNOFF PASS`` with nothing pending. The project's own checks pass, the
+clock-tree check among them, and so does ``make check-views``. The figures
+below come from run v14 unless a table names another run.
 
 
 Hand-off views
@@ -75,13 +79,13 @@ left corner. The LEF gives no symmetry, and the views are written for the
      - Run
    * - Outline (LEF ``SIZE``)
      - 309.96 x 154.98 um, the outline fixed at RTL freeze
-     - v9
+     - v14
    * - Area
      - 48,038 um\ :sup:`2`
-     - v9
+     - v14
    * - Core inside the outline
      - 305.64 x 150.66 um, 2.16 um from each edge
-     - v9
+     - v14
 
 Both instances are meant to be placed in ``R0``, so that each has its beamformer input on
 the west, its output stream on the east and its AHB port and clocks on the
@@ -123,7 +127,7 @@ Pins
 
 All signal pins are 0.024 um wide and 0.084 um deep, on the layer of their
 edge. The pin placer puts them, so their positions follow the placement of
-each run. The spans below are run v9's, from its LEF.
+each run. The spans below are run v14's, from its LEF.
 
 .. list-table::
    :header-rows: 1
@@ -133,12 +137,12 @@ each run. The spans below are run v9's, from its LEF.
      - Ports
      - Pins
      - Layer
-     - Span (run v9)
+     - Span (run v14)
    * - west
      - ``bf_data[127:0]``, ``bf_valid``, ``bf_start``
      - 130
      - M4
-     - y = 50.99 to 88.72 um, above the history SRAM
+     - y = 50.99 to 93.90 um, above the history SRAM
    * - east
      - ``out_data[63:0]``, ``out_valid``, ``out_first``, ``out_last``,
        ``out_ready``
@@ -149,12 +153,12 @@ each run. The spans below are run v9's, from its LEF.
      - ``ahb_*``, ``irq``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``
      - 92
      - M5
-     - x = 168.78 to 309.13 um
+     - x = 161.20 to 309.13 um
    * - south
      - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
      - 18
      - M5
-     - x = 236.84 to 268.52 um, east of the SRAM row
+     - x = 236.84 to 276.88 um, east of the SRAM row
 
 The east pins stand side by side in bus order: ``out_data[31:0]``, then
 ``out_valid``, ``out_first``, ``out_ready`` and ``out_last``, then
@@ -183,8 +187,8 @@ centre, so each net has a strap every 8 um.
      - 3.16 + 8\ *k* um, up to 307.16 um
      - 2.151 to 152.829 um
 
-These positions are from run v9's LEF (the grid is built at the floorplan
-and does not change after it).
+These positions are from run v14's LEF. The grid is built at the floorplan
+and does not change after it.
 
 
 Supply and IR drop
@@ -233,12 +237,16 @@ straps run the full height, so the bump rows may sit anywhere along them.
      - 2.19%
      - 1.62%
      - v9 release
+   * - Grid of this release, run v14's layout
+     - 2.70%
+     - 2.06%
+     - v14 release
 
-In run v9 both rails are worst at working SRAM 1, near (144.5, 122.4) um,
-at the typical corner with 81.7 mW, which is where the sign-off tool reads
-the drop. The
-rebuilt grid is described in the run record Static IR drop of the new power
-grid.
+In run v14 both rails are worst at working SRAM 0, near (104.2, 122.8) um
+for VDD and (104.2, 122.4) um for VSS, at the typical corner with 83.0 mW,
+which is where the sign-off tool reads the drop. The drop rests on the SRAMs'
+abstract power figures, so it is an estimate. The rebuilt grid is described
+in the run record Static IR drop of the new power grid.
 
 
 Clocks and resets
@@ -261,41 +269,40 @@ to it by the block's mean insertion delay.
 
    * - Clock
      - Corner
-     - Insertion delay in the model, rising edge (run v9)
-     - Registers with the SDC's derates, min / mean / max (run v9, own
+     - Insertion delay in the model, rising edge (run v14)
+     - Registers with the SDC's derates, min / mean / max (run v14, own
        checks)
-     - Skew at the registers (run v9, own checks)
+     - Skew at the registers (run v14, own checks)
    * - ``clk``
      - SS
-     - 282.4 to 407.5 ps
-     - 331.1 / 362.5 / 445.0 ps
-     - 113.9 ps
+     - 305.6 to 361.9 ps
+     - 352.2 / 375.2 / 397.8 ps
+     - 45.6 ps
    * - ``clk``
      - FF
-     - 188.5 to 284.5 ps
-     - 214.7 / 240.2 / 305.3 ps
-     - 90.6 ps
+     - 204.7 to 244.4 ps
+     - 232.6 / 246.2 / 263.5 ps
+     - 30.9 ps
    * - ``hclk``
      - SS
-     - 85.8 to 99.6 ps
-     - 110.6 / 117.4 / 120.9 ps
-     - 10.3 ps
+     - 95.2 to 109.3 ps
+     - 125.0 / 130.5 / 134.1 ps
+     - 9.1 ps
    * - ``hclk``
      - FF
-     - 55.9 to 68.4 ps
-     - 68.1 / 74.7 / 78.7 ps
-     - 10.6 ps
+     - 64.1 to 77.9 ps
+     - 78.8 / 84.7 / 89.7 ps
+     - 10.9 ps
 
 The model's figures are its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, taken over every clock pin of the tree without
 derates. The own checks take the registers alone in mode ``func``. The SRAM
-clock pins lie within -18.7 to +34.3 ps of the register mean at SS and -8.9
-to +41.7 ps at FF (run v9, own checks). The specification's target for the
-``clk`` spread is 50 ps; run v9 misses it by 63.9 ps at SS and 40.6 ps at
-FF, its latest registers on the register file's gated trees (Known
-limitations). The port registers, which set the SoC's side of each port
-path, lie within 25.3 ps of the mean at every corner (sign-off's
-``clocks``, 50 ps allowed).
+clock pins lie within -15.5 to +11.9 ps of the register mean at SS and -6.6
+to +16.3 ps at FF (run v14, own checks). The specification's target for the
+``clk`` spread over registers and SRAMs together is 50 ps, and run v14 meets
+it with 45.6 ps at SS and 30.9 ps at FF. The port registers, which set the
+SoC's side of each port path, lie within 14.9 ps of the mean at every corner
+(run v14, sign-off's ``clocks``, 50 ps allowed).
 
 ``rst_n`` is the core reset, active low and asynchronous. A two-flop
 synchronizer inside asserts and releases the core reset on ``clk``, so
@@ -368,7 +375,8 @@ out. Each table is read again at its index plus that capacitance, which took
 run v4's worst output error at SS from 63.5 ps (``scan_out[4]``) to 6.8 ps
 (``scan_out[3]``). What is left is the resistance of the block's own wire
 between the output buffer and the pin, which the tables cannot hold, so an
-output with a long wire inside the block reads a few picoseconds early.
+output with a long wire inside the block reads slightly early (by at most
+0.60 ps in run v14, on the scan outputs).
 
 Three limits follow, and the SoC must allow for them:
 
@@ -389,9 +397,9 @@ recommended way to sign off hold at the top.
 The table gives, for each interface, how much the models are optimistic
 against the block's own timing with its sign-off derates, and how far the
 earliest clock-to-output lies below the model's value. The figures are from
-``make check-views`` on run v9's views and final database (in ps).
+``make check-views`` on run v14's views and final database (in ps).
 
-.. list-table:: Models against the block's own timing (run v9)
+.. list-table:: Models against the block's own timing (run v14)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -400,36 +408,36 @@ earliest clock-to-output lies below the model's value. The figures are from
      - Optimism against derates, FF
      - Earliest clock-to-output below the model, FF
    * - Beamformer input
-     - 31.4 (``bf_valid`` setup)
-     - 20.0
+     - 35.1 (``bf_start`` setup)
+     - 23.3
      -
    * - ``out_ready``
-     - 26.2 (hold)
-     - 16.8
+     - 24.4 (hold)
+     - 15.2
      -
    * - Stream outputs
-     - 30.7
-     - 19.8
-     - 86.0 (``out_data[43]``)
+     - 29.1
+     - 18.2
+     - 72.7 (``out_data[55]``)
    * - AHB inputs and ``hresetn``
-     - 31.0 (``hresetn`` setup)
-     - 17.3
+     - 29.6 (``hresetn`` setup)
+     - 17.8
      -
    * - AHB outputs and ``irq``
-     - 26.5
-     - 15.0
-     - 157.3 (``ahb_hrdata[5]``)
+     - 28.9
+     - 16.3
+     - 161.6 (``ahb_hrdata[11]``)
    * - Scan inputs
-     - 31.3 (``scan_en`` setup)
-     - 23.7
+     - 35.7 (``scan_en`` setup)
+     - 25.3
      -
    * - Scan outputs
-     - 34.9
-     - 25.7
-     - 30.6 (``scan_out[0]``)
+     - 35.1
+     - 21.9
+     - 37.2 (``scan_out[1]``)
    * - Clock insertion delay
-     - 22.0 (``clk``, latest)
-     - 15.2
+     - 19.9 (``clk``, latest)
+     - 13.1
      -
 
 ``make check-views`` compares every arc of both models with the block's own
@@ -457,21 +465,21 @@ the final database.
      - Flops
      - ``scan_out`` against ``scan_in``
      - Run
-   * - 0 and 1
+   * - 0 to 4
      - ``clk``
-     - 1,023 each
-     - inverted
-     - v9, own checks
-   * - 2 to 6
-     - ``clk``
-     - 1,022 each
+     - 1,030 each
      - not inverted
-     - v9, own checks
+     - v14, ``make scan-check``
+   * - 5 and 6
+     - ``clk``
+     - 1,029 each
+     - inverted
+     - v14, ``make scan-check``
    * - 7
      - ``hclk``
      - 223
      - inverted
-     - v9, own checks
+     - v14, ``make scan-check``
 
 Every scan flop (``SDFHx1``) drives only ``QN``, so each flop inverts what it
 shifts on, and a chain of odd length inverts as a whole.
@@ -534,20 +542,20 @@ Power
      - Power
      - Run
    * - Total
-     - 81.7 mW
-     - v9 release
+     - 83.0 mW
+     - v14 release
    * - SRAM macros
      - 53.5 mW
-     - v9 release
+     - v14 release
    * - Clock network
-     - 8.4 mW
-     - v9 release
+     - 9.4 mW
+     - v14 release
    * - Leakage
-     - 1.29 mW
-     - v9 release
+     - 1.30 mW
+     - v14 release
    * - Leakage at SS (0.63 V, 100 C), an estimate
-     - 2.57 mW (cells 1.54, SRAMs 1.03)
-     - v9, ``make leakage``
+     - 2.61 mW (cells 1.58, SRAMs 1.03)
+     - v14, ``make leakage``
 
 The workload keeps the block at full input rate with *H* = 2. The activity
 comes from a simulation without cell delays, so glitch power is left out, and
@@ -561,34 +569,25 @@ leakage at every corner, so their share is the typical one.
 Known limitations
 =================
 
-* The ``clk`` spread is 113.9 ps at SS and 90.6 ps at FF against the
-  specification's 50 ps (run v9, own checks). The latest registers are on
-  the register file's gated trees, whose clock reaches them through a net of
-  the tree that crosses both working SRAMs. Sign-off's setup,
-  hold, clock-slew and port-skew checks pass on these arrivals, and the port
-  registers lie within 25.3 ps of the mean, but the block's internal margins
-  are smaller than the target intended.
-* Hold inside the block has +2.4 ps at FF (run v9; run v8 had +5.0 ps).
-  Flat timing of the SoC may read a block's internal hold a few ps worse
-  than the block's own sign-off, so the SoC's flat hold timing should
-  include the paths inside the block.
-* Release 1.1's RTL has three defects at the ports that later RTL mends
-  (README, section RTL mends after run v12). A short block can start up to
-  80 cycles after a long batch's ready point, or at a line's end, and then
-  goes ahead of that batch. Queued long blocks are dropped, and
-  DROPPED_BLOCKS and OVERRUN raised, when the line's last batch becomes
-  ready at its end while the batch before still waits, so step 2 of the
-  firmware sequence can lose up to 8 blocks. A fabric reset in the first
-  data-phase cycle of a spectrum write can store the bus data of that cycle
-  in the word.
+* The ``clk`` spread is 45.6 ps at SS and 30.9 ps at FF (run v14, own
+  checks). It meets the specification's 50 ps, with 4.4 ps to spare at SS.
+  Release 1.1 missed the target with 113.9 ps at SS.
+* Hold inside the block has +6.00 ps at FF, +14.3 ps at TT and +23.2 ps at
+  SS (run v14). The worst path is a scan hop between two multipliers
+  (``u_engine/g_multiplier[1].u_multiplier/product_real[1]`` to the ``SI``
+  pin of ``u_engine/g_multiplier[2].u_multiplier/imag_a[10]``). Flat timing
+  of the SoC may read a block's internal hold a few ps worse than the
+  block's own sign-off, so the SoC's flat hold timing should include the
+  paths inside the block.
 * The SRAMs are the kit's fakeram macros. Their timing is typical only, which
   makes both models estimates, and their layout is empty, so the GDS has
   empty SRAM cells and the SoC's DRC and LVS cannot cover them.
 * The models carry no derates and one output value per edge (section Timing
   models).
-* ``make check-views`` fails on run v9's scan outputs, whose long wires to
-  the south pins make the models' clock-to-output 2.1 to 7.7 ps early. Every
-  other arc agrees with the database within 1 ps or 0.5%.
+* ``make check-views`` passes on run v14's views. Every arc agrees with the
+  database within 1 ps or 0.5%, and no output arc reads more than 0.60 ps
+  early, the scan outputs being the worst. Release 1.1's views failed there,
+  their scan outputs 2.1 to 7.7 ps early.
 * The SDC has two modes, ``func`` and ``shift``. Capture cycles
   (``test_mode`` at 1, ``scan_en`` at 0) have no mode of their own and are
   not timed as such. Their data paths are the functional ones, which

@@ -250,17 +250,18 @@ until a stage reports them. Area is the standard-cell area after the stage
    * - v14
      - 535b460, the three mends at the ports (flow of run v13 at a placement
        density of 0.48; clone brought to dbf9d50, the slew repair of
-       constant input ports, before global routing)
-     - the ECO (the final database and sign-off were running when this row
-       was written)
-     - +0.04 after global routing
-     - 0 after global routing
+       constant input ports, before global routing, and to f834439, the
+       ECO script's restored end, before the ECO)
+     - final database and GDS; full sign-off run (``make signoff`` on a
+       clean checkout); release 1.2
+     - +0.04 after global routing; sign-off: +2.97 at SS
+     - 0 at sign-off
      - 502 hold buffers at the tree and 118 at global routing; the ECO
-       swapped 3 cells to RVT for hold
+       swapped 3 cells to RVT for hold; sign-off: +6.00 ps at FF
      - 0, no incremental route congested
      - 0 router violations after 7 passes
-     -
-     - `Run v14 <v14.rst>`_
+     - 10,614 (sign-off)
+     - `Run v14 <v14.rst>`_, `Release 1.2 <release_1_2.rst>`_
 
 Function runs (bench, coverage, mutants) are recorded in
 `First sign-off runs of the testbench, coverage and mutants
@@ -280,7 +281,9 @@ beside it, and in 25 minutes at commit 4e10a3f with nothing beside it,
 run v11's records in place, and in 11 minutes (666 s) at commit d3f7220 on
 the machine of run v12, while that run's clock tree and global routing ran
 beside it, and in 23 minutes at commit c60a551 on the slower machine of run
-v13, while that run's global routing ran beside it: the
+v13, while that run's global routing ran beside it, and in 27 minutes at
+commit dbf9d50 on the same machine, at low priority beside run v14's
+detailed routing: the
 model's checks, the cases unchanged, the documents, the reset check, lock,
 design, bench, coverage and mutants, the flow through global placement with
 its checks, the early sign-off run and the floorplan and scan check.

@@ -148,4 +148,71 @@ The swaps left no endpoint under the hold margin, so the hold buffers of
 run on the block. The worst setup slack before the swaps read -4.17 ps
 (the ECO's setup section leaves paths from the scan ports aside, which
 sign-off holds); the worst hold slack at FF went from +3.91 to +5.92 ps.
-The final stage and sign-off were running when this record was written.
+
+Final database, views and sign-off
+----------------------------------
+
+The final stage wrote the GDS, and ``make views`` the hand-off views, by
+18:29. ``signoff run signoff/salalah_pc.toml --record`` inside ``make
+signoff`` then ran from about 18:30 to 19:07::
+
+    FAIL  rebuilt      0 of 3 items passed, 0 s
+            fail views/salalah_pc.lef: differs from build/views/salalah_pc.lef
+    PASS  slack        36 of 36 items passed, 285 s
+    PASS  clocks       16 of 16 items passed, 831 s
+    PASS  ir           2 of 2 items passed, 1332 s
+    PASS  drc          3 of 3 items passed, 1892 s
+    PASS  rtl          7 of 7 items passed, 2015 s
+    figures: bench_block_cycles=1847 bench_rf_entries=28 synth_cells=77152 die_area_um2=48038 core_area_um2=46048 cell_area_um2=10614 wire_length_um=5.6573e+05 power_mw=82.972 period_ns=1 setup_slack_ns=0.002972 hold_slack_ns=0.006002 ...
+    SIGNOFF FAIL salalah_pc (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+``rebuilt`` compared release 1.1's committed views, which this run
+replaces, and failed on nothing else. The slack items read, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (func)
+     - Hold (func and shift)
+   * - SS
+     - +2.97, ``u_engine/u_regfile/read_data[72]`` to
+       ``u_engine/g_multiplier[2].u_multiplier/sum_a[19]``
+     - +23.2
+   * - TT
+     - +146.8
+     - +14.3
+   * - FF
+     - +194.1
+     - +6.00, ``u_engine/g_multiplier[1].u_multiplier/product_real[1]``
+       to ``u_engine/g_multiplier[2].u_multiplier/imag_a[10]/SI``, a scan
+       hop
+
+Run v12 missed hold at FF by 5.84 ps. The other figures: clock-pin slew
+38.0 ps at TT (0 of 7,431 pins over 60), port registers within 14.9 ps of
+the mean arrival, worst slew 282 ps at FF against 320, IR drop 2.70% on
+VDD and 2.06% on VSS at working SRAM 0 (82.97 mW at TT), and ``rtl`` with 4
+of 24,275 compare points resting on its 20,000 random cycles.
+
+Own checks
+----------
+
+All pass on the final database::
+
+    UTILIZATION CHECK PASS: utilization 55.0% against 54% (cells and macros over the core)
+    SLVT CHECK PASS: SLVT 26.1% of cells (20922 of 80241), cap 35%
+    clk spread, registers and SRAMs  45.6 ps, within the target of 50 ps     (SS)
+    clk spread, registers and SRAMs  30.9 ps, within the target of 50 ps     (FF)
+    REGFILE READ CHECK PASS: each of the 144 operand flops is one register stage from the 5 address flops of its port
+    LOOP CHECK PASS: 30 pass changes at 9 cycles (0 held for the drain), 3 with the headroom set by the last write
+    SCAN SHIFT PASS: 8 chains, 7431 flops, 2124 cycles of each clock
+    CHECK VIEWS PASS
+    Leakage at SS: standard cells 1.579 mW, SRAM macros 1.031 mW (typical-only Liberty), total 2.610 mW
+
+The `clk` registers arrive at 352.2 to 397.8 ps at SS, and the SRAM clock
+pins at -15.5 to +11.9 ps from the register mean. The views' read-back
+puts every arc within 1 ps or 0.5% of the database, the scan outputs'
+clock-to-output within 0.60 ps. ``make signoff`` ended at 19:13.
+
+The release run on this build, with the views committed, is recorded in
+`Release 1.2 <release_1_2.rst>`_.
